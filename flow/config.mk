@@ -50,7 +50,9 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
 # Placement
-export PLACE_DENSITY = 0.58
+# With the macro row kept free, the logic fills the 94 um below it at about 55%, so the target
+# density sits a little above that.
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

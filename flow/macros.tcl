@@ -51,7 +51,8 @@ set pairs {}
 foreach {west east} [lrange $line_buffers 0 5] {
   lappend pairs [list [list $west MY 0.0] [list $east R0 [expr {$macro_width + $shared_channel}]]]
 }
-set last [list [list [lindex $line_buffers 6] R0 $own_channel]]
+# The seventh line buffer closes the row with its pins facing east, into the free area.
+set last [list [list [lindex $line_buffers 6] MY 0.0]]
 set groups [concat $pairs [list $last]]
 set group_widths [list [expr {2 * $macro_width + $shared_channel}] [expr {2 * $macro_width + $shared_channel}] \
   [expr {2 * $macro_width + $shared_channel}] [expr {$own_channel + $macro_width}]]
@@ -61,13 +62,16 @@ set statistics_x [on_grid $core_x0]
 set statistics_y [on_grid [expr {$core_y1 - $statistics_height}]]
 place_macro -macro_name [[lindex $statistics 0] getName] -location [list $statistics_x $statistics_y] -orientation MY
 
-# The line buffer groups share what is left of the width equally, starting one channel east of
-# the statistics memory.
+# The line buffer groups stand side by side from one channel east of the statistics memory,
+# one grid step apart, which leaves the halos of both neighbours. The rest of the macro row's
+# width, east of the last group, joins the free area below the row. (With the groups spread
+# evenly, the placer filled the gaps between them with logic whose nets could only leave over
+# the macros, on M5 and M6, and global routing overflowed at the gaps' feet.)
 set start [expr {$statistics_x + $statistics_width + $own_channel}]
 set used [tcl::mathop::+ {*}$group_widths]
-set gap [expr {($core_x1 - $start - $used - 2.16 * [llength $line_buffers]) / [llength $groups]}]
-if {$gap < 0} {
-  error "macros: the macro row needs [format %.1f [expr {$used + $start - $core_x0}]] um of [format %.1f [expr {$core_x1 - $core_x0}]]"
+set gap 2.16
+if {$start + $used + $gap * [llength $groups] > $core_x1} {
+  error "macros: the macro row needs [format %.1f [expr {$start + $used + $gap * [llength $groups] - $core_x0}]] um of [format %.1f [expr {$core_x1 - $core_x0}]]"
 }
 set y [on_grid [expr {$core_y1 - $macro_height}]]
 set x $start
@@ -108,6 +112,13 @@ foreach inst [concat $line_buffers $statistics] {
     channel $x1 $y0 [expr {$x1 + $own_channel}] $y1
   }
 }
+
+# The rest of the macro row is kept free of logic as well, so that global placement puts the
+# line store's read and write crossbar below the row, where every memory's channel opens. Logic
+# placed in the pocket under the statistics memory or east of the last group reached the channels
+# only over the macros, and its nets were routed round them.
+set row_y0 [expr {$y - 1.0}]
+channel $core_x0 $row_y0 $core_x1 $core_y1
 
 # Reserved M7 tracks, with no block shape on M7 in the middle third of the width
 set band_x0 [expr {[$die xMin] + [$die dx] / 3}]
