@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: platform synth floorplan place place-full check check-targets ir snapshot cells clean
+.PHONY: platform synth floorplan place place-full cts grt route final check check-targets ir snapshot cells clean
 
 # Reduced stack
 platform: $(PLATFORM)/.built
@@ -68,6 +68,34 @@ place: floorplan $(WORK)/place.inputs
 # Repair and detailed placement
 place-full: place
 	$(ORFS) place
+
+# Clock tree, routing, fill and GDS, with the settings of route.mk on top of config.mk
+ROUTE = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW)/route.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+# ORFS decides whether placement is up to date; later stages follow its database's date.
+$(RESULTS)/3_place.odb: FORCE place
+	$(ORFS) place
+FORCE:
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW)/route.mk $(FLOW)/cts_memories.tcl $(FLOW)/post_cts.tcl
+	$(ROUTE) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(FLOW)/route_global.tcl $(FLOW)/route_layers.tcl $(FLOW)/route_report.tcl
+	$(ROUTE) run RUN_SCRIPT=$(FLOW)/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ROUTE) do-finish
+	$(ROUTE) do-gds
+
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 # Constraints of the two sign-off modes
 SDC_FUNC := constraints/dbf_func.sdc

@@ -1,5 +1,5 @@
 # Clock wire model and memory clock pins before the tree
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M5 M6}
 
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the
 # registers. Their clock pins are taken off here and hung on the register tree after it is built.

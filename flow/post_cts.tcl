@@ -35,8 +35,10 @@ proc centre {box} {
 
 # Memory clock pins on the register tree
 # Each memory gets a sibling of the leaf buffer nearest its clock pin, fed from the same net, so
-# that it is clocked like the registers of that leaf. The sibling stands beside the leaf buffer
-# and drives the long wire up the macro.
+# that it is clocked like the registers of that leaf. The sibling stands at the clock pin, at the
+# top of the macro's channel, and the long wire up the channel is on its input. (Beside the leaf
+# buffer, it drove that wire into the pin's 25 fF, and the pin saw 95 ps of slew at typical,
+# against 60 ps.)
 global memory_clocks
 set count 0
 foreach entry $memory_clocks {
@@ -60,15 +62,14 @@ foreach entry $memory_clocks {
   }
   set feed [[$nearest findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$nearest getMaster] memory_clkbuf_$count]
-  set location [$nearest getLocation]
-  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block memory_clk_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "post_cts: %s on %s, beside %s, %.1f um from its clock pin" $name [$net getName] \
+  puts [format "post_cts: %s on %s, fed beside %s, %.1f um from its clock pin" $name [$net getName] \
     [$nearest getName] [expr {double($best) / $dbu}]]
   incr count
 }
