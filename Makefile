@@ -4,11 +4,11 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 NUM_CORES ?= 4
 
-.PHONY: test model-test cases function flow-ci early targets place signoff clean
+.PHONY: test model-test cases function flow-ci early targets place layout signoff own-checks selftests clean
 
 # The test command of the README and of CI
-test: model-test function flow-ci early targets
-	@echo "test: 5 passed, 0 failed"
+test: model-test function reset-x flow-ci early targets
+	@echo "test: 6 passed, 0 failed"
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -18,7 +18,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 function:
-	$(SIGNOFF) run signoff/dbf.toml --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/dbf.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Synthesis through global placement, with the constraint and supply checks
 flow-ci:
@@ -33,5 +33,26 @@ targets:
 place:
 	$(MAKE) -C flow place-full NUM_CORES=$(NUM_CORES)
 
+# Clock tree, routing, fill and GDS
+layout:
+	$(MAKE) -C flow final NUM_CORES=$(NUM_CORES)
+
+# Everything from a clean checkout: layout, the full sign-off with its figures recorded in
+# runs/signoff.csv, then the project's own checks of what sign-off does not measure. The own
+# checks run whatever the verdict, and the target fails if the sign-off command or any of them
+# failed.
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run signoff/dbf.toml -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) -k own-checks CLOCK_SPEF_DIR=build/signoff/dbf/parasitics || status=1; \
+	exit $$status
+
+own-checks: reset-x reset-x-gates scan-flush layout-checks
+
+# Each own check on a broken input, where it must fail
+selftests: reset-x-selftest scan-flush-selftest layout-selftests
+
 clean:
 	$(MAKE) -C flow clean
+
+include checks/verify.mk checks/layout.mk

@@ -8,6 +8,13 @@ synth = "build/flow/results/asap7/dbf/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/dbf/base/6_final.odb"
 gds = "build/flow/results/asap7/dbf/base/6_final.gds"
 
+# Reduced M1 to M7 stack, generated from the kit by flow/make_platform.py
+[platform]
+lef = ["build/flow/platform/asap7/lef/asap7_tech_1x_201209.lef",
+       "build/flow/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/flow/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/flow/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dbf_func.sdc"]
