@@ -6,8 +6,10 @@ import shutil
 import sys
 from pathlib import Path
 
-REMOVED_METALS = ("M8", "M9")
-REMOVED_CUTS = ("V7", "V8")
+# Pad and V9 go too: left above M7, they made Pad the eighth routing level, and the detailed
+# router's track assignment crashed on it.
+REMOVED_METALS = ("M8", "M9", "Pad")
+REMOVED_CUTS = ("V7", "V8", "V9")
 REMOVED = REMOVED_METALS + REMOVED_CUTS
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
@@ -66,8 +68,7 @@ def routing_levels(lef_text):
 def strip_rcx_rules(text, old_levels, new_levels):
     """Drop every table that involves a removed metal and renumber the metals above them.
 
-    The rules count metals by their place in the stack, so Pad, the kit's tenth level, becomes
-    the eighth."""
+    The rules count metals by their place in the stack."""
     renumber = {0: 0} | {old_levels.index(name) + 1: new_levels.index(name) + 1 for name in new_levels}
     removed = {old_levels.index(name) + 1 for name in REMOVED_METALS}
 
