@@ -36,7 +36,7 @@ $(PLATFORM)/.built: $(FLOW)/make_platform.py
 $(WORK)/synth.inputs: $(FLOW)/synth.tcl $(FLOW)/config.mk | platform
 	$(ORFS) clean_synth clean_floorplan clean_place
 	touch $@
-$(WORK)/floorplan.inputs: $(FLOW)/pins.tcl $(FLOW)/macros.tcl $(FLOW)/pdn.tcl $(FLOW)/supply_pins.tcl $(WORK)/outline.mk $(WORK)/synth.inputs
+$(WORK)/floorplan.inputs: $(FLOW)/pins.tcl $(FLOW)/macros.tcl $(FLOW)/pdn.tcl $(FLOW)/supply_pins.tcl $(FLOW)/outline.mk $(WORK)/synth.inputs
 	$(ORFS) clean_floorplan clean_place
 	touch $@
 $(WORK)/place.inputs: $(FLOW)/scan_stitch.tcl $(FLOW)/repair_timing.tcl $(wildcard $(PROJECT)/constraints/*.sdc) $(FLOW)/dbf.sdc $(WORK)/floorplan.inputs
@@ -52,6 +52,8 @@ $(RESULTS)/1_synth.odb: $(WORK)/synth.inputs $(RTL) $(FLOW)/scan_replace.tcl
 
 synth: $(RESULTS)/1_synth.odb
 
+# The outline is frozen in outline.mk; this one, from the current synthesis, is what check-targets
+# holds against it.
 $(WORK)/outline.mk: $(RESULTS)/1_synth.odb
 	cd $(PROJECT) && RESULTS_DIR=$(RESULTS) PLACE_SITE=asap7sc7p5t OUTLINE_FILE=$@.new \
 	  openroad -exit -no_init $(FLOW)/outline.tcl > $(REPORTS)/outline.log || { cat $(REPORTS)/outline.log; rm -f $@; exit 1; }
@@ -113,7 +115,7 @@ check:
 	  RUN_SCRIPT=$(FLOW)/check_flow.tcl RUN_LOG_NAME_STEM=check_shift
 	grep -q '^check_flow: PASS' $(LOGS)/check_shift.log
 
-check-targets:
+check-targets: $(WORK)/outline.mk
 	test -n "$(CHECK_DB)"
 	TARGETS_DB=$(CHECK_DB) OUTLINE_FILE=$(WORK)/outline.mk \
 	  TARGETS_LEGAL=$(if $(findstring 3_3_place_gp,$(CHECK_DB)),0,1) $(ORFS) run \

@@ -41,7 +41,7 @@ export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # Floorplan
--include $(WORK_HOME)/outline.mk
+include $(FLOW_DIR)/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
