@@ -62,27 +62,26 @@ set statistics_x [on_grid $core_x0]
 set statistics_y [on_grid [expr {$core_y1 - $statistics_height}]]
 place_macro -macro_name [[lindex $statistics 0] getName] -location [list $statistics_x $statistics_y] -orientation MY
 
-# The line buffer groups stand side by side from one channel east of the statistics memory,
-# one grid step apart, which leaves the halos of both neighbours. The rest of the macro row's
-# width, east of the last group, joins the free area below the row. (With the groups spread
-# evenly, the placer filled the gaps between them with logic whose nets could only leave over
-# the macros, on M5 and M6, and global routing overflowed at the gaps' feet.)
+# The line buffer groups stand back to back from one channel east of the statistics memory, so
+# that the macro row leaves no sliver of row between them, which the power grid would not reach.
+# The rest of the row's width, east of the last group, joins the free area below the row. (With
+# the groups spread evenly, the placer filled the gaps between them with logic whose nets could
+# only leave over the macros, on M5 and M6, and global routing overflowed at the gaps' feet.)
 set start [expr {$statistics_x + $statistics_width + $own_channel}]
 set used [tcl::mathop::+ {*}$group_widths]
-set gap 2.16
-if {$start + $used + $gap * [llength $groups] > $core_x1} {
-  error "macros: the macro row needs [format %.1f [expr {$start + $used + $gap * [llength $groups] - $core_x0}]] um of [format %.1f [expr {$core_x1 - $core_x0}]]"
+if {$start + $used + 2.16 * [llength $line_buffers] > $core_x1} {
+  error "macros: the macro row needs [format %.1f [expr {$start + $used + 2.16 * [llength $line_buffers] - $core_x0}]] um of [format %.1f [expr {$core_x1 - $core_x0}]]"
 }
 set y [on_grid [expr {$core_y1 - $macro_height}]]
-set x $start
-foreach group $groups width $group_widths {
-  set x [on_grid $x 1]
+set x [on_grid $start 1]
+foreach group $groups {
+  set group_x $x
   foreach member $group {
     lassign $member inst orientation offset
-    place_macro -macro_name [$inst getName] -location [list [on_grid [expr {$x + $offset}] 1] $y] \
-      -orientation $orientation
+    set member_x [expr {$offset == 0.0 ? $group_x : [on_grid [expr {$group_x + $offset}] 1]}]
+    place_macro -macro_name [$inst getName] -location [list $member_x $y] -orientation $orientation
+    set x [expr {max($x, $member_x + [[$inst getMaster] getWidth] / double($dbu))}]
   }
-  set x [expr {$x + $width + $gap}]
 }
 foreach inst [concat $line_buffers $statistics] {
   $inst setPlacementStatus FIRM
