@@ -69,8 +69,10 @@ if {$::env(CHECK_MODE) ne "func"} {
   exit 0
 }
 
-# Macros: fixed, inside the core, on the 2.16 um grid, R0 or MY, no overlap. Cell legality is
-# left to sign-off, since CI stops before detailed placement.
+# Macros: fixed, inside the core, R0 or MY, no overlap, with their lower edges on the 2.16 um
+# grid where rows and M4 tracks meet, so that the M4 pins keep to the tracks. Their x is free,
+# since the groups stand back to back. Cell legality is left to sign-off, since CI stops before
+# detailed placement.
 set core [$block getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set grid [expr {round(2.16 * $dbu)}]
@@ -86,7 +88,7 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     fail "macro $name leaves the core"
   }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+  if {[$box yMin] % $grid} {
     fail "macro $name is off the 2.16 um grid"
   }
   if {[$inst getOrient] ni {R0 MY}} {
