@@ -37,6 +37,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after floorplan and global placement"
 
+# Ports that the function leaves unread or constant
+[[allow]]
+what = "unread_input"
+names = ["prev_tdata[10]", "prev_tdata[11]", "prev_tdata[12]", "prev_tdata[13]", "prev_tdata[14]", "prev_tdata[15]", "prev_tdata[16]", "prev_tdata[17]", "prev_tdata[18]", "prev_tdata[19]", "prev_tdata[30]", "prev_tdata[31]", "prev_tdata[32]", "prev_tdata[33]", "prev_tdata[34]", "prev_tdata[35]", "prev_tdata[36]", "prev_tdata[37]", "prev_tdata[38]", "prev_tdata[39]"]
+reason = "deringing blends only the luma of the previous frame, so the Cb and Cr halves of each prev beat are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[15]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has bit 15 or bits 18 to 31"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[26]", "reg_rdata[29]"]
+reason = "no register reads back a one in bit 26 or bit 29"
+
 # Clock-domain crossings of the register handshake
 [[crossing]]
 scheme = "synchroniser"
