@@ -26,3 +26,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/route_report.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# Detailed routing
+# The router's stubborn-tile rounds after the tenth iteration took memory from 20 GB to over
+# 48 GB and were killed, while the tenth ended where the eighth had, at 78 markers.
+export DETAILED_ROUTE_END_ITERATION = 10
