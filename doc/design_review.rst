@@ -197,3 +197,32 @@ specification, and the last column names the test or run that must show it.
      - Each error and its repair is specified per stream, with the prev stream
        aligned again at each output frame start.
      - Protocol run.
+
+Results after the first full pass
+=================================
+
+The runs named in the last column that need the routed design were made in the
+first full pass to GDS and sign-off (see its run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - No.
+     - Result
+   * - DR-4
+     - The four-state reset simulation (``checks/reset_x.py``) finds no
+       unknown handshake output during or after reset, on the RTL and on the
+       final netlist. Gate-level simulation of the final netlist passes every
+       bench run from three random starts and from all ones.
+   * - DR-9
+     - Sign-off's drop analysis, fed only at the north and south M7 pins,
+       gives 17.3 mV (2.47%) on VDD and 16.1 mV on VSS at 76.9 mW, under the
+       21 mV limit. The drop is largest in the band, where no M7 strap runs.
+   * - DR-10
+     - Sign-off's timing, constraint and crossing checks pass in ``func`` on
+       the register port and its crossing.
+   * - DR-11
+     - The tree, hold and repair cells came to about 7,950 (823 tree buffers,
+       8 memory clock buffers, 7,020 hold buffers and about 100 others),
+       within the 9,000 budgeted.

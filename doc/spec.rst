@@ -102,21 +102,48 @@ of macros (seven macros of 16.72 x 84.0 um and one of 16.72 x 21.6 um). At the
 starting utilization of 48%, counted as cells plus macros over the core area,
 that gives a core of about 37,060 um\ :sup:`2`, or 236 x 157 um. The cell
 estimate was low for ASAP7 cells (see `Cells by unit`_), so the real outline is
-larger. The flow derives it from the synthesized cell and macro area at the
-same utilization and aspect ratio, and it is fixed at RTL freeze. In the third
-placement run (see the run records) the synthesized 13,358 um\ :sup:`2` of
-cells gave a die of 276.6 x 184.4 um, and the distances below use that outline
-where they give a number.
+larger. It was derived from the synthesized cell and macro area at the same
+utilization and aspect ratio, and it is fixed from the RTL freeze on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized standard cells (frozen RTL)
+     - 13,358.3 um\ :sup:`2`
+   * - Macros
+     - 10,192.5 um\ :sup:`2`
+   * - Utilization, cells and macros over the core
+     - 48%
+   * - Die
+     - 276.588 x 184.410 um (51,005 um\ :sup:`2`)
+   * - Core
+     - 272.268 x 180.090 um, 2.16 um inside the die
+
+The distances below use that outline where they give a number.
 
 The seven line buffers stand in a row along the north edge, unrotated, so that
 their M4 pins keep to the tracks. Each macro has all its pins on one long side,
 so we place them in facing pairs (MY beside R0) across three shared pin
-channels, and the seventh faces a channel of its own. The read data pins
+channels of about 10 um, and the seventh, at the east end, faces east into a
+channel of its own. The three pairs and the seventh stand back to back with no
+gap, so that no sliver of row is left between them. The read data pins
 occupy the lower 37 um of each macro, nearest the logic. Write data, address
 and controls are above them, and the clock pin is at the north end. The
-statistics memory sits in the north-west corner next to the classifier.
+statistics memory sits in the north-west corner next to the classifier, facing
+east into its own channel.
 
-The logic fills the 70 um or so below the macros, west to east in
+The whole macro row, channels and the free strip east of the row included, is
+kept free of logic by a soft placement blockage. Only repair and hold buffers
+and the memories' clock buffers are legalized into the channels. The logic
+then lies entirely below the row, where every memory's channel opens, so the
+line store's read and write crossbar does not reach across the macros. With
+logic allowed into the gaps, the placer had put about 20,000 cells there and
+in the strip east of the row, and their nets could leave only over the
+macros.
+
+The logic fills the 94 um below the macros at about 55%, west to east in
 data-flow order. The inputs and the classifier are at the west, the line-store
 window and the lanes under the macro row, and ``dering`` and the output FIFO at
 the east edge. The prev stream is registered at its west pins and runs along
@@ -1199,6 +1226,11 @@ nothing.
 
 Status
 ======
+
+The RTL was frozen with the RTL of commit 8c99a00 (``rtl/`` has not changed
+since), after the first pass to GDS and sign-off called for no RTL change. The
+outline above is the flow's from then on. Later RTL changes need a reason from
+a report, a review or a failing test, given in their commit.
 
 The implementation figures (synthesized cell and flop counts by class, the
 outline, timing at both corners, IR drop, and the throughput and latency

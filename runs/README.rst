@@ -18,11 +18,13 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `second-placement`_        detailed placement  +0.62      0         -12.81    1.17        0      13,444
 `third-placement`_         detailed placement  +22.24     0         -12.14    1.18        0      13,468
 `first-route`_             global route        -1,786     -274,450  -245      1,560       n/a    n/a
+`first-full-pass`_         GDS and sign-off    -48.9      -933      -9.9      0           78     14,115
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
 Area is the standard cell area without memories (10,193 um2 more). The DRC
 column counts placement violations (``check_placement``) until the design is
-routed.
+routed, and router markers after. The first full pass gives sign-off's slack,
+with extracted parasitics and propagated clocks.
 
 .. _pdn-second-pass: pdn-second-pass.rst
 .. _scan-swap-constraints: scan-swap-constraints.rst
@@ -30,5 +32,6 @@ routed.
 .. _first-placement: first-placement.rst
 .. _grid-density: grid-density.rst
 .. _first-route: first-route.rst
+.. _first-full-pass: first-full-pass.rst
 .. _second-placement: second-placement.rst
 .. _third-placement: third-placement.rst

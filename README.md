@@ -8,41 +8,66 @@ the previous cleaned frame, and sends out the 1,016 interior columns of each str
 line. It is one flat block in ASAP7 on the reduced M1 to M7 stack at 1.0 GHz, with
 seven 256x128 line buffers and one 128x64 statistics memory.
 
-<img src="runs/third-placement.png" width="420" alt="placed dbf: line buffers along the north edge, statistics memory north-west, the M7 band hatched">
+<img src="runs/first-full-pass.png" width="480" alt="routed dbf: line buffers back to back along the north edge, statistics memory north-west, logic below the macro row">
 
 The design is described in `doc/spec.rst`, its ports and registers in
 `doc/interface.rst`, and the findings of the plan's review in `doc/design_review.rst`.
 
 ## Status
 
-RTL, reference model, testbench, constraints and the flow through detailed
-placement are in place, and a first clock tree and global routing trial has
-been run. The block has not been routed in detail, streamed to GDS or through
-the full sign-off yet, so it is **not signed off**. Every check
-that needs the routed database stands open in `signoff/pending`.
+The block has been taken from the RTL to GDS and through the full sign-off
+once (`runs/first-full-pass.rst`), and the RTL is frozen. It is **not signed
+off**: `signoff run signoff/dbf.toml` ends OPEN, with five checks open in
+`signoff/pending` and every other check passing. What is open:
 
-Figures below come from the RTL of commit 8c99a00 (unchanged since): the bench
-and mutant figures from `signoff run --only lock,design,bench,coverage,mutants`,
-the physical ones from the third placement (`runs/third-placement.rst`), at the
-slow corner with placement parasitics and ideal clocks. Figures that involve the
-memories rest on their typical-only timing view and are estimates.
+- slack: setup at SS misses by 48.9 ps on 53 line-store write-data registers,
+  and hold at FF by 9.9 ps on 10 memory inputs. No timing ECO on the routed
+  database has been run yet.
+- electrical: 36 pins over Liberty's slew limit at SS (worst 417.5 ps against
+  320 ps), and the 16 `scan_out` ports have no buffer of their own.
+- routing: 78 router markers, mostly M3 spacing between signal wires and the
+  grid's via stacks. drc: one V5 spacing marker.
+- rtl: the proof of the final netlist against the RTL does not match the
+  registers that synthesis merged or renamed. The final netlist is proved
+  equal to the synthesized one, and every bench run passes on both netlists.
+
+RTL freeze: the RTL of commit 8c99a00 (`rtl/` unchanged since) is frozen. The
+first full pass called for no RTL change. The synthesized standard cells take
+13,358.3 um2 and the macros 10,192.5 um2, which at 48% utilization and 3:2
+give a die of 276.588 x 184.410 um (51,005 um2) and a core of 272.268 x
+180.090 um. The flow takes that outline from `flow/outline.mk` from now on.
+Later RTL changes need a reason from a report, a review or a failing test,
+given in their commit.
+
+Figures below come from the layout built by the flow of commit aa662c7 on
+that RTL, and from `signoff run signoff/dbf.toml --record` on it (the figures
+in `runs/signoff.csv`), unless the row says otherwise. The memories have only
+a typical timing view, derated by 10%, so every figure that involves them is an
+estimate.
 
 | target (specification) | measured | status |
 |---|---|---|
 | throughput over 64 lines without back-pressure: at least 1.95 pixels/cycle | 1.9846 | met (bench `test=workload`) |
 | latency: at most 7 x 512 + 32 = 3,616 cycles | 3,592 | met (bench `test=workload`) |
-| clk_core 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | +22.2 ps setup slack at placement; +19.2 ps after the trial clock tree and repair | met at placement; not yet at global route (`runs/first-route.rst`) |
-| hold at FF, 8 ps uncertainty | -12.1 ps into a memory input before hold repair | open: repaired after the clock tree |
-| about 50,000 placed cells | 96,494 placed (99,407 after synthesis, 13,629 scan flops) | missed: about twice the plan, see `runs/first-synthesis.rst`; under the 100,000 ceiling of the sign-off limits |
-| SLVT at most 32% of cells | 0% | met at placement |
-| starting utilization 48%, 3:2 outline | 48%, die 276.6 x 184.4 um | met; outline fixed at RTL freeze |
-| static IR drop at most 3% per rail | 2.40% VDD, 2.24% VSS on the grid; 26.2 mV (3.7%) at three clock gates before the tree | open until after the clock tree |
-| 16 scan chains of at most 1,000 flops | 15 x 905 (896) on clk_core, 63 on clk_reg | met (stitched at placement) |
-| M7 band empty, no M8 or M9 | blockage in place; no routing yet | open until routed |
-| tree, hold and repair cells within the 9,000 of the design review (DR-11) | 13,348 in the first clock-tree trial; 7,428 with the settings proposed for the next run | open (`runs/first-route.rst`) |
-| routing on M2 to M7 without overflow | 1,560 global-route overflow, mostly M6 at the foot of the macro row | open (`runs/first-route.rst`) |
+| clk_core 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | -48.9 ps setup slack, 53 endpoints | open (`signoff/pending`) |
+| hold at FF, 8 ps uncertainty | -9.9 ps, 10 endpoints | open (`signoff/pending`) |
+| about 50,000 placed cells | 105,908 placed standard cells, 14,115 um2 (99,407 after synthesis, 13,629 scan flops) | missed: about twice the plan, see `runs/first-synthesis.rst`; within the synthesized size limit of sign-off |
+| SLVT at most 32% of cells | 0.18% | met (`checks/layout_figures.tcl`) |
+| starting utilization 48%, 3:2 outline | 48% at floorplan, 49.6% routed; die 276.588 x 184.410 um | met; outline frozen |
+| static IR drop at most 3% per rail, fed at the north and south M7 pins (DR-9) | 17.3 mV (2.47%) on VDD, 16.1 mV on VSS, at 76.9 mW | met (sign-off ir) |
+| 16 scan chains of at most 1,000 flops | 15 x 905 (896) on clk_core, 63 on clk_reg; all 16 flush in the final netlist | met (`checks/scan_flush.py`) |
+| no control output unknown after reset (DR-4) | none, on the RTL and on the final netlist | met (`checks/reset_x.py`) |
+| M7 band empty, no M8 or M9 | 0 block shapes on M7 in the band; 0 shapes on M8, M9, V7, V8 in the GDS | met (`checks/band_m7.tcl`, `checks/gds_layers.py`) |
+| clock-pin slew at most 60 ps at typical | 49.4 ps (flops), 23.2 ps (memories) | met (sign-off clocks, `checks/clock_tree.tcl`) |
+| tree, hold and repair cells within the 9,000 of the design review (DR-11) | about 7,950 | met (`runs/first-full-pass.rst`) |
+| routing on M2 to M7 without overflow or markers | no global-route overflow; 78 router markers | open (`signoff/pending`) |
+| DRC and LVS of the GDS | DRC 1 marker; LVS clean | open (`signoff/pending`) |
 | mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20; the 8 survivors were shown equivalent by hand | met |
-| coverage: 90% of lines and branches | met | met |
+| coverage: 90% of lines and branches | 99.3% of lines, 99.3% of branches | met (also in CI) |
+
+Skew and insertion of clk_core at SS are 343 to 421 ps (78 ps between
+flops), and 126 to 130 ps for clk_reg, the same in both modes
+(`checks/clock_tree.tcl` on sign-off's extracted parasitics).
 
 The eight surviving mutants were each traced and found to change no output
 (a clock-gate enable stuck on, reset values of rotation and tag registers that
@@ -63,10 +88,29 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's own test, `signoff run signoff/dbf.toml --only
-lock,design,bench,mutants`, the flow through global placement with its constraint
+lock,design,bench,coverage,mutants`, the four-state reset check of the RTL
+(`checks/reset_x.py`), the flow through global placement with its constraint
 and supply checks, `signoff run --early` on the placed database, and the check of
 the placed design against the floorplan and scan targets.
 
+The full build and sign-off:
+
+    make signoff NUM_CORES=10
+
+It runs the flow from synthesis to GDS (`make layout`), then `signoff run
+signoff/dbf.toml --record`, which writes the figures to `runs/signoff.csv`,
+and then the project's own checks of what the sign-off command does not
+measure (`make own-checks`): the four-state reset check on the RTL and on the
+final netlist (DR-4), a scan flush of all 16 chains in the final netlist, no
+block shape on M7 inside the band, no shape on M8, M9 or their vias in the
+GDS, the SLVT share, utilization and chain lengths traced in the netlist, and
+insertion delay, skew and clock-pin slew of both clocks in both modes at SS, TT
+and FF. The own checks run whatever the verdict, and the target fails if the
+sign-off command or any own check failed. `make selftests` runs each own check
+on a broken input, where it must fail.
+
 Other targets: `make cases` regenerates the bench inputs and expected outputs in
-`tests/cases/` from the reference model, and `make place` runs the flow through
-detailed placement and repair.
+`tests/cases/` from the reference model, `make place` runs the flow through
+detailed placement and repair, and `make -C flow cts grt route final` run the
+later stages one at a time. Each stage keeps its database in
+`build/flow/results/asap7/dbf/base`.
