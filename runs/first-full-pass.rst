@@ -146,11 +146,12 @@ The routed design before fill, with the soft blockage over the macro row
 Sign-off
 --------
 
-``signoff run signoff/dbf.toml -j 12 --record`` took 20 minutes and ended
-OPEN: 25 checks pass, four do not apply, and five are open in
-``signoff/pending``. (The first run ended FAIL only because rows for checks
-that now pass were still pending; the second, with those rows removed, gave
-the same figures.) Its figures are in ``runs/signoff.csv``.
+``signoff run signoff/dbf.toml -j 12 --record`` took 21 minutes and ended
+OPEN: 23 checks pass, five are open in ``signoff/pending``, and six do not
+apply (antenna, since ASAP7 has no antenna rules, record, since this run wrote
+``runs/signoff.csv``, frozen, rebuilt, levels and faults). The first run ended
+FAIL only because rows for checks that now pass were still pending; the
+second, with those rows removed, wrote the same figures.
 
 ==============  ====================================================================
 check           result
@@ -185,7 +186,18 @@ to the supply pins is sideways on M6:
    :width: 500
 
 The worst paths at SS and FF in both modes are in
-``first-full-pass-paths.txt``, cut from sign-off's timing reports.
+``first-full-pass-paths.txt``, cut from sign-off's timing reports. The worst
+setup path shows where the slack went. It loses 278 ps in one buffer,
+``clone21983`` (BUFx4, 8.8 fF of load), whose input is the worst slew miss of
+the electrical check (417.5 ps), at the end of 43.7 fF driven by a BUFx6f::
+
+   4   43.7190    0.0391    0.0371    0.7445 ^ place12127/Y (BUFx6f_ASAP7_75t_SL)
+  12    8.8493    0.0575    0.2785    1.0230 ^ clone21983/Y (BUFx4_ASAP7_75t_R)
+                                                  -0.0489   slack (VIOLATED)
+
+The clone was added by setup repair at global route, and the net to it was
+only routed in detail afterwards. A slew repair of that one net would recover
+most of the 48.9 ps.
 
 Project checks
 --------------
@@ -206,8 +218,9 @@ check                              result on the final database, netlist and GDS
 Next
 ----
 
-- A scripted timing ECO on the routed database at sign-off's parasitics for
-  the 53 write-data endpoints and the 10 memory inputs, with the slew repair.
+- A scripted ECO on the routed database at sign-off's parasitics: slew repair
+  first (it holds the worst setup path), then setup on the 53 write-data
+  endpoints and hold on the 10 memory inputs.
 - A buffer at each ``scan_out`` port, added where the chains are stitched.
 - Keep register names through synthesis, so that the proof against the RTL
   can pair them.

@@ -109,6 +109,13 @@ and FF. The own checks run whatever the verdict, and the target fails if the
 sign-off command or any own check failed. `make selftests` runs each own check
 on a broken input, where it must fail.
 
+`make signoff` has not yet been run end to end from a clean checkout. In the
+first full pass its stages were run one at a time at ten to twelve threads,
+and their times add up to about two hours: synthesis 4 minutes,
+placement 16, clock tree 3, global routing and repair 22, detailed routing 36,
+fill, final report and GDS 6, sign-off 20 and the own checks 8. Detailed
+routing needs about 22 GB of memory.
+
 Other targets: `make cases` regenerates the bench inputs and expected outputs in
 `tests/cases/` from the reference model, `make place` runs the flow through
 detailed placement and repair, and `make -C flow cts grt route final` run the
