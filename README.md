@@ -18,10 +18,12 @@ The design is described in `doc/spec.rst`, its ports and registers in
 The block has been taken from the RTL to GDS and through the full sign-off
 once (`runs/first-full-pass.rst`), and the RTL is frozen. It is **not signed
 off**: `signoff run signoff/dbf.toml` ends OPEN, with five checks open in
-`signoff/pending` and every other check passing. What is open:
+`signoff/pending`, 23 passing and six not applicable (layout from the
+flow of commit aa662c7, figures in `runs/signoff.csv`). What is open:
 
 - slack: setup at SS misses by 48.9 ps on 53 line-store write-data registers,
-  and hold at FF by 9.9 ps on 10 memory inputs. No timing ECO on the routed
+  most of it in one buffer behind the worst slew miss, and hold at FF by
+  9.9 ps on 10 memory inputs. No timing ECO on the routed
   database has been run yet.
 - electrical: 36 pins over Liberty's slew limit at SS (worst 417.5 ps against
   320 ps), and the 16 `scan_out` ports have no buffer of their own.
