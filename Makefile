@@ -33,9 +33,9 @@ targets:
 place:
 	$(MAKE) -C flow place-full NUM_CORES=$(NUM_CORES)
 
-# Clock tree, routing, fill and GDS
+# Clock tree, routing, fill and GDS, then the ECO on the routed database and its GDS
 layout:
-	$(MAKE) -C flow final NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow eco NUM_CORES=$(NUM_CORES)
 
 # Everything from a clean checkout: layout, the full sign-off with its figures recorded in
 # runs/signoff.csv, then the project's own checks of what sign-off does not measure. The own

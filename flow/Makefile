@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: platform synth floorplan place place-full cts grt route final check check-targets ir snapshot cells clean
+.PHONY: platform synth floorplan place place-full cts grt route final eco check check-targets ir snapshot cells clean
 
 # Reduced stack
 platform: $(PLATFORM)/.built
@@ -94,10 +94,37 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ROUTE) do-finish
 	$(ROUTE) do-gds
 
+# ECO on the routed database
+# Sign-off extracts the routed base layout (its timing comes along, as the record of the start),
+# and eco.tcl repairs at those parasitics into the variant eco, which is finished and streamed
+# like the base.
+SIGNOFF ?= signoff
+ECO_RESULTS := $(WORK)/results/asap7/dbf/eco
+ECO_START := $(PROJECT)/build/eco-start
+ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
+
+$(ECO_START)/parasitics/SS.spef: $(RESULTS)/6_final.gds
+	cd $(PROJECT) && $(SIGNOFF) run signoff/dbf.toml --only parasitics -D variant=base --out $(ECO_START)
+	test -s $@
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_START)/parasitics/SS.spef $(FLOW)/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	ECO_SPEF_DIR=$(ECO_START)/parasitics ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+	  ECO_DRC_REPORT=$(REPORTS)/5_route_drc.rpt ECO_LOG=$(WORK)/logs/asap7/dbf/eco/5_4_eco.log \
+	  $(ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ROUTE) FLOW_VARIANT=eco do-finish
+	$(ROUTE) FLOW_VARIANT=eco do-gds
+
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
 
 # Constraints of the two sign-off modes
 SDC_FUNC := constraints/dbf_func.sdc

@@ -3,10 +3,14 @@ include = "signoff/dbf.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout is the ECO variant; the flow reads sign-off's extraction of the base (-D variant=base).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/dbf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dbf/base/6_final.odb"
-gds = "build/flow/results/asap7/dbf/base/6_final.gds"
+odb = "build/flow/results/asap7/dbf/$variant/6_final.odb"
+gds = "build/flow/results/asap7/dbf/$variant/6_final.gds"
 
 # Reduced M1 to M7 stack, generated from the kit by flow/make_platform.py
 [platform]
