@@ -112,7 +112,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_START)/parasitics/SS.spef $(FLOW)/eco.tcl
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	ECO_SPEF_DIR=$(ECO_START)/parasitics ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
-	  ECO_DRC_REPORT=$(REPORTS)/5_route_drc.rpt ECO_LOG=$(WORK)/logs/asap7/dbf/eco/5_4_eco.log \
+	  ECO_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
 	  $(ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
 

@@ -171,21 +171,19 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -d
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 # The router rips up untouched neighbours too, and stops (DRT-1231) on a pin of theirs that has no
 # access point, because access is computed only for the nets being routed. Those nets lose their
-# wires as well, and routing starts again. The pins are read from this run's log.
+# wires as well, and routing starts again.
 proc route_changed_nets {route_args} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    set start [file size $::env(ECO_LOG)]
-    if {![catch {detailed_route {*}$route_args} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     if {![string match *DRT-1231* $message]} {
       error $message
     }
-    set file [open $::env(ECO_LOG)]
-    seek $file $start
-    set text [read $file]
-    close $file
     set nets {}
     foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
       set pin [string map {\\ {}} $pin]
@@ -199,7 +197,7 @@ proc route_changed_nets {route_args} {
     }
     set nets [lsort -unique $nets]
     if {![llength $nets]} {
-      error "eco: the router stopped on pins without access points, and none was found in the log"
+      error "eco: the router stopped on pins without access points, and none was found in its messages"
     }
     foreach net $nets {
       set wire [$net getWire]

@@ -18,8 +18,28 @@ hierarchy -check -top $top
 chformal -remove
 delete t:\$print t:\$check
 
-# Coarse and fine generic synthesis
-synth -top $top -flatten -noabc -run :fine
+# Coarse generic synthesis, the steps of synth without fsm and with register arrays mapped to
+# flops word by word. The memory pass would widen words, renumber bit lanes and pull registers
+# into read ports, and the flops would lose the RTL names by which the rtl proof pairs them.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory_collect
+memory_map
+opt_clean
+
+# Fine generic synthesis
 synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
 
 # Flops keep their register names. This must come before any purge, which keeps only one name
