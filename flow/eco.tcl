@@ -9,9 +9,14 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Constraints from the built tree, then parasitics
+# Placement estimates come first, so that repair estimates each net that it changes from its pins'
+# places, and sign-off's extraction then stands for every other net. Without the estimates the
+# changed nets had no wire at all, and a repair that reached +20 ps of setup slack read -59 ps once
+# routed.
 set ::clock_tree_built 1
 read_sdc $::env(DBF_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach {corner file} {slow SS.spef fast FF.spef} {
   set spef $::env(ECO_SPEF_DIR)/$file
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -164,17 +169,33 @@ if {[info exists ::env(ECO_DRC_REPORT)]} {
 }
 puts "eco: nets to route again $rerouted, and $marked with markers"
 
+# Scan-enable nets
+# They span the die, so the router rips them up around new cells, and then stops (DRT-1231) on
+# flop SE pins that have no access point, since access is computed only for the nets being routed.
+# They are routed anew from the start.
+set enables 0
+foreach net [$block getNets] {
+  if {![signal_net $net] || [$net getWire] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr enables
+      break
+    }
+  }
+}
+puts "eco: scan-enable nets to route again $enables"
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed routing of the changed nets
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-# The router rips up untouched neighbours too, and stops (DRT-1231) on a pin of theirs that has no
-# access point, because access is computed only for the nets being routed. Those nets lose their
-# wires as well, and routing starts again.
+# Any other net whose pin stops the router (DRT-1231) loses its wires too, and routing starts
+# again.
 proc route_changed_nets {route_args} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set text [utl::teeStringEnd]
@@ -186,7 +207,6 @@ proc route_changed_nets {route_args} {
     }
     set nets {}
     foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set pin [string map {\\ {}} $pin]
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
       if {$inst eq "NULL"} continue
