@@ -33,9 +33,10 @@ targets:
 place:
 	$(MAKE) -C flow place-full NUM_CORES=$(NUM_CORES)
 
-# Clock tree, routing, fill and GDS, then the ECO on the routed database and its GDS
+# Clock tree, routing, fill and GDS. The ECO on the routed database (make -C flow eco) is not
+# part of it yet, because its detailed routing does not end clean.
 layout:
-	$(MAKE) -C flow eco NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow final NUM_CORES=$(NUM_CORES)
 
 # Everything from a clean checkout: layout, the full sign-off with its figures recorded in
 # runs/signoff.csv, then the project's own checks of what sign-off does not measure. The own

@@ -3,9 +3,9 @@ include = "signoff/dbf.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout is the ECO variant; the flow reads sign-off's extraction of the base (-D variant=base).
+# The layout is the base variant; -D variant=eco takes the ECO's layout once it routes clean.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/dbf/base/1_2_yosys.v"
