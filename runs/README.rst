@@ -19,12 +19,13 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `third-placement`_         detailed placement  +22.24     0         -12.14    1.18        0      13,468
 `first-route`_             global route        -1,786     -274,450  -245      1,560       n/a    n/a
 `first-full-pass`_         GDS and sign-off    -48.9      -933      -9.9      0           78     14,115
+`rebuild`_                 GDS and sign-off    -32.4      -460      -19.8     0           70     14,153
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
 Area is the standard cell area without memories (10,193 um2 more). The DRC
 column counts placement violations (``check_placement``) until the design is
 routed, and router markers after. The first full pass gives sign-off's slack,
-with extracted parasitics and propagated clocks.
+with extracted parasitics and propagated clocks, as does the rebuild.
 
 .. _pdn-second-pass: pdn-second-pass.rst
 .. _scan-swap-constraints: scan-swap-constraints.rst
@@ -33,5 +34,6 @@ with extracted parasitics and propagated clocks.
 .. _grid-density: grid-density.rst
 .. _first-route: first-route.rst
 .. _first-full-pass: first-full-pass.rst
+.. _rebuild: rebuild.rst
 .. _second-placement: second-placement.rst
 .. _third-placement: third-placement.rst
