@@ -226,3 +226,11 @@ first full pass to GDS and sign-off (see its run record).
      - The tree, hold and repair cells came to about 7,950 (823 tree buffers,
        8 memory clock buffers, 7,020 hold buffers and about 100 others),
        within the 9,000 budgeted.
+
+The rebuild from a clean checkout, with the synthesis that keeps register
+names, repeated these runs on its own layout. The reset simulation and the
+gate-level simulation pass again (DR-4). The drop is 17.4 mV (2.49%) on VDD and
+16.9 mV (2.41%) on VSS at 77.2 mW (DR-9). The register port's checks pass
+(DR-10). The tree, hold and repair cells come to about 7,500 (835 tree
+buffers, 8 memory clock buffers, 6,539 hold buffers and 127 repair cells),
+within the 9,000 (DR-11).
