@@ -230,7 +230,7 @@ first full pass to GDS and sign-off (see its run record).
 The rebuild from a clean checkout, with the synthesis that keeps register
 names, repeated these runs on its own layout. The reset simulation and the
 gate-level simulation pass again (DR-4). The drop is 17.4 mV (2.49%) on VDD and
-16.9 mV (2.41%) on VSS at 77.2 mW (DR-9). The register port's checks pass
+16.9 mV (2.41%) on VSS at 77.2 mW (DR-9). The crossing and constraint checks pass
 (DR-10). The tree, hold and repair cells come to about 7,500 (835 tree
 buffers, 8 memory clock buffers, 6,539 hold buffers and 127 repair cells),
 within the 9,000 (DR-11).
