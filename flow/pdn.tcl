@@ -32,7 +32,10 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset 1.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The M2 to M5 stacks are two cuts wide. Full-width stacks left 0.56 um M3 bars across the rails
+# under every M5 strap, and the router could not keep scan-enable vias on the track beside the VSS
+# rail clear of them (70 spacing markers). Two cuts carry a stack's few microamperes.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default V6 arrays stand 34 nm apart, and the rules want 45.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}

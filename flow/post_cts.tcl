@@ -73,6 +73,52 @@ foreach entry $memory_clocks {
     [$nearest getName] [expr {double($best) / $dbu}]]
   incr count
 }
+
+# Registers far from their leaf buffer
+# With 17 sinks the classifier's gated clock fell below the tree builder's cluster size, and its
+# leaf buffer stood among 13 of its registers while four more sat 83 to 108 um west (111 ps of
+# clock-pin slew at typical, against 60). Registers more than 50 um from their leaf buffer get a
+# sibling of it at their centre, fed from the same net, like the memories above.
+set reach [expr {50 * $dbu}]
+set siblings 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+  lassign [centre [$driver getBBox]] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![is_register [$iterm getInst]]} continue
+    lassign [centre [$iterm getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [centre [$iterm getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set leaf [$driver getInst]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] leaf_clkbuf_$siblings]
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set sibling_net [odb::dbNet_create $block leaf_clk_$siblings]
+  $sibling_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $sibling_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $sibling_net
+  }
+  puts [format "post_cts: %d registers of %s more than 50 um from %s moved to %s" [llength $far] \
+    [$net getName] [$leaf getName] [$buffer getName]]
+  incr siblings
+}
+puts "post_cts: leaf siblings $siblings"
 global_connect
 
 # Constraints from the built tree
@@ -96,7 +142,7 @@ proc report_slack {label} {
 proc count_cells {label} {
   set counts {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(clkbuf|clkload|clone|memory_clkbuf|hold|rebuffer|split|wire|gain|place|sizeup|rsz)} \
+    if {[regexp {^(clkbuf|clkload|clone|memory_clkbuf|leaf_clkbuf|hold|rebuffer|split|wire|gain|place|sizeup|rsz)} \
       [$inst getName] -> prefix]} {
       dict incr counts $prefix
     }
