@@ -33,10 +33,10 @@ targets:
 place:
 	$(MAKE) -C flow place-full NUM_CORES=$(NUM_CORES)
 
-# Clock tree, routing, fill and GDS. The ECO on the routed database (make -C flow eco) is not
-# part of it yet, because its detailed routing does not end clean.
+# Clock tree, routing, fill and GDS of the base layout, then the ECO on it at sign-off's own
+# parasitics (variant eco), which sign-off and the own checks read.
 layout:
-	$(MAKE) -C flow final NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow eco NUM_CORES=$(NUM_CORES)
 
 # Everything from a clean checkout: layout, the full sign-off with its figures recorded in
 # runs/signoff.csv, then the project's own checks of what sign-off does not measure. The own

@@ -8,8 +8,9 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 THREADS ?= 2
 LAYOUT_OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-DB ?= build/flow/results/asap7/dbf/base/6_final.odb
-GDS ?= build/flow/results/asap7/dbf/base/6_final.gds
+VARIANT ?= eco
+DB ?= build/flow/results/asap7/dbf/$(VARIANT)/6_final.odb
+GDS ?= build/flow/results/asap7/dbf/$(VARIANT)/6_final.gds
 # The map the flow streams with is the LEF/DEF layer map of this technology file.
 GDS_TECH ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 # Sign-off writes its parasitics to build/signoff/dbf/parasitics (SS.spef, TT.spef, FF.spef). Left

@@ -4,7 +4,8 @@ VERIFY_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 VERIFY_BUILD ?= build/checks-verify
 PYTHON ?= python3
 
-NETLIST ?= build/flow/results/asap7/dbf/base/6_final.v
+VARIANT ?= eco
+NETLIST ?= build/flow/results/asap7/dbf/$(VARIANT)/6_final.v
 CHAINS ?= build/flow/results/asap7/dbf/base/scan_chains.txt
 
 # Stitched netlist of the clock tree stage, for trials before the final netlist exists

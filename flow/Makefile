@@ -107,13 +107,27 @@ $(ECO_START)/parasitics/SS.spef: $(RESULTS)/6_final.gds
 	cd $(PROJECT) && $(SIGNOFF) run signoff/dbf.toml --only parasitics -D variant=base --out $(ECO_START)
 	test -s $@
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_START)/parasitics/SS.spef $(FLOW)/eco.tcl
+$(ECO_RESULTS)/5_eco_grt.odb: $(ECO_START)/parasitics/SS.spef $(FLOW)/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	ECO_SPEF_DIR=$(ECO_START)/parasitics ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
-	  ECO_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
 	  $(ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+# Detailed routing, each attempt in a session of its own from 5_eco_grt; an attempt that stops on
+# a pin without access point lists that pin's net for the next one (eco_route.tcl).
+ECO_ATTEMPTS ?= 8
+ECO_STRIP := $(ECO_RESULTS)/eco_strip_nets.txt
+ECO_LOGS := $(WORK)/logs/asap7/dbf/eco
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_grt.odb $(FLOW)/eco_route.tcl
+	rm -f $(ECO_STRIP) $@
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  ECO_STRIP_FILE=$(ECO_STRIP) $(ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW)/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && exit 0; \
+	  grep -q '^eco_route: RETRY' $(ECO_LOGS)/5_5_eco_route_$$attempt.log || exit 1; \
+	done; \
+	echo "eco: routing stopped on pins without access points in all $(ECO_ATTEMPTS) attempts"; exit 1
 	test -s $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

@@ -151,103 +151,54 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
-# Signal nets with markers left by the first detailed route get a second try
-set marked 0
-if {[info exists ::env(ECO_DRC_REPORT)]} {
-  set file [open $::env(ECO_DRC_REPORT)]
-  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $file]]]
-  close $file
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL" || ![signal_net $net]} continue
+puts "eco: nets to route again $rerouted"
+
+# Neighbours of changed cells
+# Incremental routing rips up the wires around the new cells, and stops (DRT-1231) on a pin of an
+# untouched net that has no access point: in the first trials scan-enable, scan-in and data pins
+# of the flops beside new buffers. The nets of every cell that abuts a new, resized or moved cell
+# are routed anew from the start.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [expr {int(0.3 * $dbu)}]
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+set stripped 0
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr marked
+      incr stripped
     }
   }
 }
-puts "eco: nets to route again $rerouted, and $marked with markers"
-
-# Scan-enable nets
-# They span the die, so the router rips them up around new cells, and then stops (DRT-1231) on
-# flop SE pins that have no access point, since access is computed only for the nets being routed.
-# They are routed anew from the start.
-set enables 0
-foreach net [$block getNets] {
-  if {![signal_net $net] || [$net getWire] eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbWire_destroy [$net getWire]
-      incr enables
-      break
-    }
-  }
-}
-puts "eco: scan-enable nets to route again $enables"
+puts "eco: changed cells [llength $changed], their neighbours [dict size $neighbours], nets of neighbours to route again $stripped"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed routing of the changed nets
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-# Any other net whose pin stops the router (DRT-1231) loses its wires too, and routing starts
-# again.
-proc route_changed_nets {route_args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 12} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set nets {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-    set nets [lsort -unique $nets]
-    if {![llength $nets]} {
-      error "eco: the router stopped on pins without access points, and none was found in its messages"
-    }
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "eco: routing attempt $attempt stopped on pins without access, [llength $nets] more nets to route"
-  }
-  error "eco: routing stopped on pins without access points in every attempt"
-}
-route_changed_nets $route_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
-}
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-
-# Timing at the flow's own extraction of the new layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
-}
-report_slack "routed again"
-report_checks -path_delay max -group_path_count 3 -format end -scenes slow
-report_checks -path_delay min -group_path_count 3 -format end -scenes fast
+# Detailed routing follows in eco_route.tcl, in a session of its own for each attempt.
+write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco_grt.sdc

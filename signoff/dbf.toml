@@ -3,9 +3,10 @@ include = "signoff/dbf.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout is the base variant; -D variant=eco takes the ECO's layout once it routes clean.
+# The layout is the ECO variant, the routed base repaired at sign-off's own parasitics;
+# -D variant=base judges the base layout before it.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/dbf/base/1_2_yosys.v"
