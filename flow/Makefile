@@ -94,51 +94,61 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ROUTE) do-finish
 	$(ROUTE) do-gds
 
-# ECO on the routed database
-# Sign-off extracts the routed base layout (its timing comes along, as the record of the start),
-# and eco.tcl repairs at those parasitics into the variant eco, which is finished and streamed
-# like the base.
+# ECO on the routed database, in two rounds
+# Sign-off extracts the routed layout of the round before (its timing comes along, as the record
+# of the start), and eco.tcl repairs at those parasitics. Round one (variant eco) starts from the
+# base layout with every repair move at the flow's 20 ps setup margin. Round two (variant eco2)
+# starts from round one's layout and keeps to cells of the same footprint at a 30 ps margin:
+# round one estimates the nets that it changes from placement, and on the first rebuild with the
+# ECO a new wire buffer's 87-load net across the write crossbar, estimated at 32 ps to its
+# critical load, took 139 ps once routed, while rebuffering in a second full round stopped on a
+# net that round one had changed (RSZ-0074). Each round is finished and streamed like the base.
 SIGNOFF ?= signoff
-ECO_RESULTS := $(WORK)/results/asap7/dbf/eco
-ECO_START := $(PROJECT)/build/eco-start
 ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
+ECO_ATTEMPTS ?= 8
 
-$(ECO_START)/parasitics/SS.spef: $(RESULTS)/6_final.gds
-	cd $(PROJECT) && $(SIGNOFF) run signoff/dbf.toml --only parasitics -D variant=base --out $(ECO_START)
-	test -s $@
+# eco_round: variant, variant it starts from, setup margin in ps, setup repair arguments
+define eco_round
+$(PROJECT)/build/$(1)-start/parasitics/SS.spef: $(WORK)/results/asap7/dbf/$(2)/6_final.gds
+	cd $(PROJECT) && $(SIGNOFF) run signoff/dbf.toml --only parasitics -D variant=$(2) --out $(PROJECT)/build/$(1)-start
+	test -s $$@
 
-$(ECO_RESULTS)/5_eco_grt.odb: $(ECO_START)/parasitics/SS.spef $(FLOW)/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	ECO_SPEF_DIR=$(ECO_START)/parasitics ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
-	  $(ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $@
+$(WORK)/results/asap7/dbf/$(1)/5_eco_grt.odb: $(PROJECT)/build/$(1)-start/parasitics/SS.spef $(FLOW)/eco.tcl
+	mkdir -p $$(@D)
+	cp $(WORK)/results/asap7/dbf/$(2)/5_route.odb $$(@D)/5_eco_start.odb
+	cp $(WORK)/results/asap7/dbf/$(2)/5_route.sdc $$(@D)/5_eco_start.sdc
+	ECO_SPEF_DIR=$(PROJECT)/build/$(1)-start/parasitics ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+	  ECO_SETUP_ARGS='$(4)' \
+	  $(ROUTE) FLOW_VARIANT=$(1) SETUP_SLACK_MARGIN=$(3) run RUN_SCRIPT=$(FLOW)/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	test -s $$@
 
 # Detailed routing, each attempt in a session of its own from 5_eco_grt; an attempt that stops on
 # a pin without access point lists that pin's net for the next one (eco_route.tcl).
-ECO_ATTEMPTS ?= 8
-ECO_STRIP := $(ECO_RESULTS)/eco_strip_nets.txt
-ECO_LOGS := $(WORK)/logs/asap7/dbf/eco
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_grt.odb $(FLOW)/eco_route.tcl
-	rm -f $(ECO_STRIP) $@
-	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
-	  ECO_STRIP_FILE=$(ECO_STRIP) $(ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW)/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && exit 0; \
-	  grep -q '^eco_route: RETRY' $(ECO_LOGS)/5_5_eco_route_$$attempt.log || exit 1; \
+$(WORK)/results/asap7/dbf/$(1)/5_route.odb: $(WORK)/results/asap7/dbf/$(1)/5_eco_grt.odb $(FLOW)/eco_route.tcl
+	rm -f $$(@D)/eco_strip_nets.txt $$@
+	for attempt in $$$$(seq 1 $(ECO_ATTEMPTS)); do \
+	  ECO_STRIP_FILE=$$(@D)/eco_strip_nets.txt $(ROUTE) FLOW_VARIANT=$(1) run \
+	    RUN_SCRIPT=$(FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$$$attempt && exit 0; \
+	  grep -q '^eco_route: RETRY' $(WORK)/logs/asap7/dbf/$(1)/5_5_eco_route_$$$$attempt.log || exit 1; \
 	done; \
 	echo "eco: routing stopped on pins without access points in all $(ECO_ATTEMPTS) attempts"; exit 1
-	test -s $@
+	test -s $$@
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ROUTE) FLOW_VARIANT=eco do-finish
-	$(ROUTE) FLOW_VARIANT=eco do-gds
+$(WORK)/results/asap7/dbf/$(1)/6_final.gds: $(WORK)/results/asap7/dbf/$(1)/5_route.odb
+	$(ROUTE) FLOW_VARIANT=$(1) do-finish
+	$(ROUTE) FLOW_VARIANT=$(1) do-gds
+endef
+
+ECO_SAME_FOOTPRINT := -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -match_cell_footprint
+$(eval $(call eco_round,eco,base,20,))
+$(eval $(call eco_round,eco2,eco,30,$(ECO_SAME_FOOTPRINT)))
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(WORK)/results/asap7/dbf/eco2/6_final.gds
 
 # Constraints of the two sign-off modes
 SDC_FUNC := constraints/dbf_func.sdc

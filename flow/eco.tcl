@@ -16,13 +16,16 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(DBF_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach {corner file} {slow SS.spef fast FF.spef} {
-  set spef $::env(ECO_SPEF_DIR)/$file
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    set spef $::env(ECO_SPEF_DIR)/$file
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
 }
+load_parasitics
 
 proc report_slack {label} {
   foreach {corner side} {slow max fast min slow min fast max} {
@@ -74,8 +77,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# Loaded again before repair, which stopped with EST-0104 (inconsistent parasitics state) on the
+# second round's start without it.
+load_parasitics
 
-# Slew and capacitance
 repair_design_helper
 report_slack "repair_design"
 
@@ -97,7 +102,14 @@ foreach port [$block getBTerms] {
 }
 
 # Setup, then hold with the delay cells freed
-repair_timing_helper -setup
+# ECO_SETUP_ARGS narrows the setup moves. The second round keeps to cells of the same footprint
+# (threshold-voltage swaps): there rebuffering stopped on a net that the first round had changed,
+# whose global route reached one of its three pins (RSZ-0074).
+set setup_args {}
+if {[info exists ::env(ECO_SETUP_ARGS)]} {
+  set setup_args $::env(ECO_SETUP_ARGS)
+}
+repair_timing_helper -setup {*}$setup_args
 report_slack "setup repair"
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells

@@ -3,10 +3,10 @@ include = "signoff/dbf.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout is the ECO variant, the routed base repaired at sign-off's own parasitics;
-# -D variant=base judges the base layout before it.
+# The layout is the second ECO round (variant eco2): the routed base repaired twice at sign-off's
+# own parasitics. -D variant=base or -D variant=eco judges the layouts before it.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/asap7/dbf/base/1_2_yosys.v"
