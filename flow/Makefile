@@ -107,7 +107,8 @@ SIGNOFF ?= signoff
 ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 ECO_ATTEMPTS ?= 8
 
-# eco_round: variant, variant it starts from, setup margin in ps, setup repair arguments
+# eco_round: variant, variant it starts from, setup margin in ps, setup repair arguments, other
+# settings of eco.tcl
 define eco_round
 $(PROJECT)/build/$(1)-start/parasitics/SS.spef: $(WORK)/results/asap7/dbf/$(2)/6_final.gds
 	cd $(PROJECT) && $(SIGNOFF) run signoff/dbf.toml --only parasitics -D variant=$(2) --out $(PROJECT)/build/$(1)-start
@@ -118,7 +119,7 @@ $(WORK)/results/asap7/dbf/$(1)/5_eco_grt.odb: $(PROJECT)/build/$(1)-start/parasi
 	cp $(WORK)/results/asap7/dbf/$(2)/5_route.odb $$(@D)/5_eco_start.odb
 	cp $(WORK)/results/asap7/dbf/$(2)/5_route.sdc $$(@D)/5_eco_start.sdc
 	ECO_SPEF_DIR=$(PROJECT)/build/$(1)-start/parasitics ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
-	  ECO_SETUP_ARGS='$(4)' \
+	  ECO_SETUP_ARGS='$(4)' $(5) \
 	  $(ROUTE) FLOW_VARIANT=$(1) SETUP_SLACK_MARGIN=$(3) run RUN_SCRIPT=$(FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco
 	test -s $$@
@@ -141,14 +142,15 @@ $(WORK)/results/asap7/dbf/$(1)/6_final.gds: $(WORK)/results/asap7/dbf/$(1)/5_rou
 endef
 
 ECO_SAME_FOOTPRINT := -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -match_cell_footprint
-$(eval $(call eco_round,eco,base,20,))
-$(eval $(call eco_round,eco2,eco,30,$(ECO_SAME_FOOTPRINT)))
+$(eval $(call eco_round,eco,base,20,,))
+$(eval $(call eco_round,eco2,eco,30,$(ECO_SAME_FOOTPRINT),))
+$(eval $(call eco_round,eco3,eco2,30,$(ECO_SAME_FOOTPRINT),ECO_FOOTPRINT_DIFF=1 MATCH_CELL_FOOTPRINT=1))
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
-eco: $(WORK)/results/asap7/dbf/eco2/6_final.gds
+eco: $(WORK)/results/asap7/dbf/eco3/6_final.gds
 
 # Constraints of the two sign-off modes
 SDC_FUNC := constraints/dbf_func.sdc

@@ -45,11 +45,23 @@ proc signal_net {net} {
 }
 
 # Each net's pins with their cells' masters and places; a net whose list changes is routed again
+# With ECO_FOOTPRINT_DIFF = 1 a cell is compared by its footprint, the master's name without its
+# threshold-voltage suffix (_L, _R, _SL, whose layouts are the same in this library), so that a
+# swap keeps its nets' wires; the third round sets it. Otherwise a swap routes its nets again.
+set ::footprint_diff [expr {[info exists ::env(ECO_FOOTPRINT_DIFF)] && $::env(ECO_FOOTPRINT_DIFF)}]
+proc footprint {inst} {
+  set name [[$inst getMaster] getName]
+  if {$::footprint_diff} {
+    regsub {_(L|R|SL)$} $name {} name
+  }
+  return $name
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [footprint $inst] [$inst getLocation] [$inst getOrient]"
   }
   return [lsort $pins]
 }
@@ -71,7 +83,7 @@ report_checks -path_delay min -group_path_count 3 -format end -scenes fast
 set before_nets [snapshot]
 set before_cells {}
 foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_cells [$inst getName] [list [footprint $inst] [$inst getLocation]]
 }
 
 remove_fillers
@@ -122,7 +134,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+  if {[lindex [dict get $before_cells $name] 0] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -143,7 +155,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before_cells $name] master location
-  if {$master ne [[$inst getMaster] getName]} {
+  if {$master ne [footprint $inst]} {
     incr resized
   } elseif {$location ne [$inst getLocation]} {
     incr moved
@@ -174,7 +186,7 @@ set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      [list [footprint $inst] [$inst getLocation]]} {
     lappend changed $inst
   }
 }
@@ -200,6 +212,9 @@ dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # With ECO_FOOTPRINT_DIFF, a neighbour's net of more than 16 pins keeps its wires: in the
+    # second round two such nets, routed again only as neighbours, came back over the slew limit.
+    if {$::footprint_diff && [llength [$net getITerms]] > 16} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
