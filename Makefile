@@ -33,8 +33,8 @@ targets:
 place:
 	$(MAKE) -C flow place-full NUM_CORES=$(NUM_CORES)
 
-# Clock tree, routing, fill and GDS of the base layout, then two ECO rounds on it at sign-off's
-# own parasitics (variants eco and eco2); sign-off and the own checks read eco2.
+# Clock tree, routing, fill and GDS of the base layout, then four ECO rounds on it at sign-off's
+# own parasitics (variants eco to eco4); sign-off and the own checks read eco4.
 layout:
 	$(MAKE) -C flow eco NUM_CORES=$(NUM_CORES)
 

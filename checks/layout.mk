@@ -8,7 +8,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 THREADS ?= 2
 LAYOUT_OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-VARIANT ?= eco2
+VARIANT ?= eco4
 DB ?= build/flow/results/asap7/dbf/$(VARIANT)/6_final.odb
 GDS ?= build/flow/results/asap7/dbf/$(VARIANT)/6_final.gds
 # The map the flow streams with is the LEF/DEF layer map of this technology file.

@@ -4,7 +4,7 @@ VERIFY_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 VERIFY_BUILD ?= build/checks-verify
 PYTHON ?= python3
 
-VARIANT ?= eco2
+VARIANT ?= eco4
 NETLIST ?= build/flow/results/asap7/dbf/$(VARIANT)/6_final.v
 CHAINS ?= build/flow/results/asap7/dbf/base/scan_chains.txt
 

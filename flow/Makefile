@@ -94,15 +94,20 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ROUTE) do-finish
 	$(ROUTE) do-gds
 
-# ECO on the routed database, in two rounds
+# ECO on the routed database, in four rounds
 # Sign-off extracts the routed layout of the round before (its timing comes along, as the record
-# of the start), and eco.tcl repairs at those parasitics. Round one (variant eco) starts from the
-# base layout with every repair move at the flow's 20 ps setup margin. Round two (variant eco2)
-# starts from round one's layout and keeps to cells of the same footprint at a 30 ps margin:
-# round one estimates the nets that it changes from placement, and on the first rebuild with the
-# ECO a new wire buffer's 87-load net across the write crossbar, estimated at 32 ps to its
-# critical load, took 139 ps once routed, while rebuffering in a second full round stopped on a
-# net that round one had changed (RSZ-0074). Each round is finished and streamed like the base.
+# of the start), and eco.tcl repairs at those parasitics; each round is finished and streamed like
+# the base (runs/eco-rebuild.rst).
+# - eco, from base: every repair move, 20 ps setup margin.
+# - eco2, from eco: setup repair kept to cells of the same footprint (threshold-voltage swaps) at
+#   30 ps. Round one estimates the nets that it changes from placement, and a new wire buffer's
+#   87-load net across the write crossbar, estimated at 32 ps to its critical load, took 139 ps
+#   once routed; rebuffering in a second full round stopped on a net that round one had changed
+#   (RSZ-0074).
+# - eco3, from eco2: the same, with repair_design kept to the same footprint too, swaps keeping
+#   their wires and large nets of neighbours keeping theirs (ECO_FOOTPRINT_DIFF).
+# - eco4, from eco3: only what sign-off still fails, by hand (ECO_TARGETED): slew drivers sized
+#   up, a buffer at each endpoint that misses hold.
 SIGNOFF ?= signoff
 ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 ECO_ATTEMPTS ?= 8
@@ -145,12 +150,13 @@ ECO_SAME_FOOTPRINT := -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_bu
 $(eval $(call eco_round,eco,base,20,,))
 $(eval $(call eco_round,eco2,eco,30,$(ECO_SAME_FOOTPRINT),))
 $(eval $(call eco_round,eco3,eco2,30,$(ECO_SAME_FOOTPRINT),ECO_FOOTPRINT_DIFF=1 MATCH_CELL_FOOTPRINT=1))
+$(eval $(call eco_round,eco4,eco3,30,,ECO_FOOTPRINT_DIFF=1 ECO_TARGETED=1))
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
-eco: $(WORK)/results/asap7/dbf/eco3/6_final.gds
+eco: $(WORK)/results/asap7/dbf/eco4/6_final.gds
 
 # Constraints of the two sign-off modes
 SDC_FUNC := constraints/dbf_func.sdc

@@ -93,8 +93,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # second round's start without it.
 load_parasitics
 
-repair_design_helper
-report_slack "repair_design"
+# With ECO_TARGETED = 1 the round repairs only what sign-off failed, by hand: the driver of each
+# net with a pin over the slew limit is sized up to the next buffer, and each endpoint that misses
+# hold at FF gets a buffer at its pin. The fourth round sets it: in the third, repair_timing -hold
+# read the memory pin's miss as mended by a buffer on another branch of the same net, and the
+# routed path was the same as before.
+set targeted [expr {[info exists ::env(ECO_TARGETED)] && $::env(ECO_TARGETED)}]
+if {!$targeted} {
+  repair_design_helper
+  report_slack "repair_design"
+}
 
 # Scan-out port buffers
 # The chains are stitched after the ports were buffered, so each scan_out is driven straight from
@@ -113,21 +121,81 @@ foreach port [$block getBTerms] {
     -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
 }
 
-# Setup, then hold with the delay cells freed
-# ECO_SETUP_ARGS narrows the setup moves. The second round keeps to cells of the same footprint
-# (threshold-voltage swaps): there rebuffering stopped on a net that the first round had changed,
-# whose global route reached one of its three pins (RSZ-0074).
-set setup_args {}
-if {[info exists ::env(ECO_SETUP_ARGS)]} {
-  set setup_args $::env(ECO_SETUP_ARGS)
+if {!$targeted} {
+  # Setup, then hold with the delay cells freed
+  # ECO_SETUP_ARGS narrows the setup moves. The second round keeps to cells of the same footprint
+  # (threshold-voltage swaps): there rebuffering stopped on a net that the first round had changed,
+  # whose global route reached one of its three pins (RSZ-0074).
+  set setup_args {}
+  if {[info exists ::env(ECO_SETUP_ARGS)]} {
+    set setup_args $::env(ECO_SETUP_ARGS)
+  }
+  repair_timing_helper -setup {*}$setup_args
+  report_slack "setup repair"
+  set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $hold_cells
+  repair_timing_helper -hold
+  set_dont_use $hold_cells
+  report_slack "hold repair"
+} else {
+  proc next_buffer {master} {
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix]} {
+      return ""
+    }
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      return ""
+    }
+    return [lindex $sizes [expr {$index + 1}]]$suffix
+  }
+  # Slew: the pins over the limit at SS and FF, from report_check_types
+  set drivers {}
+  foreach scene {slow fast} {
+    set report [file join $::env(REPORTS_DIR) eco_slew_$scene.rpt]
+    report_check_types -max_slew -violators -scenes $scene > $report
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: slew pin $name of $report not found"
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "eco: the net of $name has no driver"
+      }
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+    close $file
+  }
+  dict for {name inst} $drivers {
+    set bigger [next_buffer [[$inst getMaster] getName]]
+    if {$bigger eq ""} {
+      error "eco: no larger buffer for $name ([[$inst getMaster] getName]), whose net is over the slew limit"
+    }
+    replace_cell $name $bigger
+    puts "eco: $name sized up to $bigger for slew"
+  }
+  # Parasitics again after the resizing, or insert_buffer stops with EST-0104
+  load_parasitics
+  # Hold: each endpoint that misses at FF gets a buffer at its pin
+  set hold_buffer [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max 0 -scenes fast] {
+    set pin [$path pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getBBox] ll] x y
+    insert_buffer -buffer_cell $hold_buffer -net [[$iterm getNet] getName] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    puts "eco: hold buffer eco_hold_$count at [get_full_name $pin]"
+    incr count
+  }
+  report_slack "targeted"
 }
-repair_timing_helper -setup {*}$setup_args
-report_slack "setup repair"
-set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
-repair_timing_helper -hold
-set_dont_use $hold_cells
-report_slack "hold repair"
 
 # Legalization of new and resized cells only
 set locked {}

@@ -3,10 +3,10 @@ include = "signoff/dbf.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout is the second ECO round (variant eco2): the routed base repaired twice at sign-off's
-# own parasitics. -D variant=base or -D variant=eco judges the layouts before it.
+# The layout is the fourth ECO round (variant eco4): the routed base repaired four times at
+# sign-off's own parasitics. -D variant=base, eco, eco2 or eco3 judges a layout before it.
 [vars]
-variant = "eco2"
+variant = "eco4"
 
 [files]
 synth = "build/flow/results/asap7/dbf/base/1_2_yosys.v"
