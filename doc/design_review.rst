@@ -231,6 +231,17 @@ The rebuild from a clean checkout, with the synthesis that keeps register
 names, repeated these runs on its own layout. The reset simulation and the
 gate-level simulation pass again (DR-4). The drop is 17.4 mV (2.49%) on VDD and
 16.9 mV (2.41%) on VSS at 77.2 mW (DR-9). The crossing and constraint checks pass
-(DR-10). The tree, hold and repair cells come to about 7,500 (835 tree
-buffers, 8 memory clock buffers, 6,539 hold buffers and 127 repair cells),
-within the 9,000 (DR-11).
+(DR-10). Counted in that layout's database, the tree, hold and repair cells
+come to 9,086 (835 tree buffers, 8 memory clock buffers, 7,951 hold buffers
+and 292 repair cells), over the 9,000 (DR-11). An earlier version of this
+paragraph gave about 7,500, from the repair steps' own messages (6,539 hold
+buffers inserted), which count fewer hold buffers than the database holds.
+
+The rebuild with the narrow grid stacks and the ECO rounds repeated them
+again on the layout of ECO round four. The reset simulation of the final
+netlist passes, and so does sign-off's gate-level simulation (DR-4).
+The drop is 19.3 mV (2.76%) on VDD and 17.8 mV (2.55%) on VSS at 76.7 mW (DR-9). The crossing and constraint checks pass
+(DR-10). The tree, hold and repair cells come to 11,287 (824 tree buffers,
+8 memory clock buffers, 4 leaf siblings, 10,243 hold buffers and 208 repair
+cells after the tree), over the 9,000 (DR-11): the base layout already had
+9,899 hold buffers, and the ECO rounds added 344 more.

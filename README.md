@@ -15,29 +15,35 @@ The design is described in `doc/spec.rst`, its ports and registers in
 
 ## Status
 
-The block was rebuilt from a clean checkout with the current flow and taken
-through the full sign-off (`runs/rebuild.rst`). It is **not signed off**:
-`signoff run signoff/dbf.toml` ends OPEN, with four checks open in
-`signoff/pending`, 24 passing and six not applicable (figures in
-`runs/signoff.csv`). Since the first full pass, synthesis keeps the
-registers' RTL names, so the proof of the final netlist against the RTL (rtl)
-now passes, and the V5 markers and the drc marker are gone. What is open:
+The block was rebuilt from a clean checkout of commit c4902b5 with
+`make signoff` (161 minutes at eight threads), which for the first time ran
+from the checkout through an ECO round, sign-off and the own checks in one
+make run. The three later ECO rounds were then added and run by hand on the
+same build (`runs/eco-rebuild.rst`). On the last of them (variant eco4),
+`signoff run signoff/dbf.toml --record` at commit c18095a ends
+**SIGNOFF PASS**: 28 checks pass, six do not apply, and `signoff/pending` is
+empty (figures in `runs/signoff.csv`). Since the last rebuild:
 
-- slack: setup at SS misses by 32.4 ps on 39 endpoints, and hold at FF by
-  19.8 ps on 27 endpoints, the worst at a line-store memory's write enable.
-- electrical: 157 pins over Liberty's slew limit at SS (worst 379 ps against
-  320 ps), and the 16 `scan_out` ports have no buffer of their own.
-- clocks: four flops of the gated classifier clock hang on a leaf buffer about
-  100 um away, and their clock pins see up to 111 ps of slew at typical,
-  against 60 ps.
-- routing: 70 router markers on M3, between signal wires and the grid's via
-  stacks.
+- routing: the grid's M2 to M5 via stacks are two cuts wide; their sixteen-cut
+  M3 bars had caused all 70 router markers. The base layout routes with none.
+- clocks: registers more than 50 um from their leaf buffer get a sibling of it
+  (four leaves on this build); no clock pin is over 60 ps of slew at typical.
+- electrical and slack: four ECO rounds at sign-off's own extraction, each
+  from the layout of the round before. The base layout read -41.1 ps setup,
+  -16.2 ps hold and 190 slew pins; after round one -30.1 ps, -2.5 ps and none;
+  after round two +9.0 ps, -2.7 ps and 19; after round three +19.9 ps, -2.8 ps
+  and 2; after round four +19.9 ps, +7.9 ps and
+  none.
 
-An ECO stage on the routed database (`flow/eco.tcl`, `make -C flow eco`)
-repairs slew, setup and hold at sign-off's own parasitics and buffers the
-`scan_out` ports, but its incremental detailed routing does not yet end clean,
-so `make signoff` does not run it. Its trials and the next step are in
-`runs/rebuild.rst`.
+Still open, outside sign-off: the tree, hold and repair cells come to 11,287
+against the design review's 9,000 (DR-11), and the placed cells to about
+twice the plan's 50,000 (below). The own checks all pass on the same layout.
+
+A clean rebuild with all four rounds in one make run has not been made: the
+flow stages up to the base GDS and round one are those of the timed run, and
+rounds two to four ran with the scripts of commits 6fa1f07, dbdd6f4 and
+a66e313 (the ECO's settings are in `flow/Makefile`). A rebuild would start
+rounds two to four from a new round one, so its figures could differ.
 
 RTL freeze: the RTL of commit 8c99a00 (`rtl/` unchanged since) is frozen. The
 synthesized standard cells of the freeze took 13,358.3 um2 and the macros
@@ -47,38 +53,41 @@ that outline from `flow/outline.mk`. The synthesis change since the freeze
 adds 0.2% of area, inside it. Later RTL changes need a reason from a report, a
 review or a failing test, given in their commit.
 
-Figures below come from the rebuild of commit e5a5fbe (flow stages unchanged
-since) and from `signoff run signoff/dbf.toml --record` on it (commit
-0af75d8, which only brought `signoff/pending` up to date), unless the row says
-otherwise. The memories have only a typical timing view, derated by 10%, so
-every figure that involves them is an estimate.
+Figures below come from ECO round four of the rebuild of commit c4902b5
+(`runs/eco-rebuild.rst`), with `signoff run signoff/dbf.toml --record` and
+`make own-checks` at commit c18095a, unless the row says otherwise. The
+memories have only a typical timing view, derated by 10%, so every figure that
+involves them is an estimate.
 
 | target (specification) | measured | status |
 |---|---|---|
 | throughput over 64 lines without back-pressure: at least 1.95 pixels/cycle | 1.9846 | met (bench `test=workload`) |
 | latency: at most 7 x 512 + 32 = 3,616 cycles | 3,592 | met (bench `test=workload`) |
-| clk_core 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | -32.4 ps setup slack, 39 endpoints | open (`signoff/pending`) |
-| hold at FF, 8 ps uncertainty | -19.8 ps, 27 endpoints | open (`signoff/pending`) |
-| about 50,000 placed cells | 106,417 placed standard cells, 14,153 um2 (99,839 after synthesis, 13,614 scan flops) | missed: about twice the plan, see `runs/first-synthesis.rst`; within the synthesized size limit of sign-off |
-| SLVT at most 32% of cells | 0.16% | met (`checks/layout_figures.tcl`) |
-| starting utilization 48%, 3:2 outline | 48% at floorplan, 49.65% routed; die 276.588 x 184.410 um | met; outline frozen |
-| static IR drop at most 3% per rail, fed at the north and south M7 pins (DR-9) | 17.4 mV (2.49%) on VDD, 16.9 mV (2.41%) on VSS, at 77.2 mW | met (sign-off ir) |
+| clk_core 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | +19.9 ps setup slack | met (sign-off slack) |
+| hold at FF, 8 ps uncertainty | +7.9 ps | met (sign-off slack) |
+| slew and capacitance within Liberty's limits | no pin over at SS, TT or FF | met (sign-off electrical) |
+| about 50,000 placed cells | 108,269 placed standard cells, 14,265 um2 (99,839 after synthesis, 13,614 scan flops) | missed: about twice the plan, see `runs/first-synthesis.rst`; within the synthesized size limit of sign-off |
+| SLVT at most 32% of cells | 0.24% | met (`checks/layout_figures.tcl`) |
+| starting utilization 48%, 3:2 outline | 48% at floorplan, 49.88% routed; die 276.588 x 184.410 um | met; outline frozen |
+| static IR drop at most 3% per rail, fed at the north and south M7 pins (DR-9) | 19.3 mV (2.76%) on VDD, 17.8 mV (2.55%) on VSS, at 76.7 mW | met (sign-off ir) |
 | 16 scan chains of at most 1,000 flops | 15 x 904 (897) on clk_core, 61 on clk_reg; all 16 flush in the final netlist | met (`checks/scan_flush.py`) |
 | no control output unknown after reset (DR-4) | none, on the RTL and on the final netlist | met (`checks/reset_x.py`) |
 | M7 band empty, no M8 or M9 | 0 block shapes on M7 in the band; 0 shapes on M8, M9, V7, V8 in the GDS | met (`checks/band_m7.tcl`, `checks/gds_layers.py`) |
-| clock-pin slew at most 60 ps at typical | 111.0 ps on 4 flops of the gated classifier clock | open (`signoff/pending`) |
-| tree, hold and repair cells within the 9,000 of the design review (DR-11) | about 7,500: 835 tree buffers, 8 memory clock buffers, 6,539 hold buffers and 127 repair cells | met (`runs/rebuild.rst`) |
-| routing on M2 to M7 without overflow or markers | no global-route overflow; 70 router markers | open (`signoff/pending`) |
+| clock-pin slew at most 60 ps at typical | 43.6 ps | met (sign-off clocks; `checks/clock_tree.tcl`) |
+| tree, hold and repair cells within the 9,000 of the design review (DR-11) | 11,287: 824 tree buffers, 8 memory clock buffers, 4 leaf siblings, 10,243 hold buffers and 208 repair cells, counted in the database | missed; the last rebuild had 9,086, not about 7,500 as this table said, which came from the repair steps' messages |
+| routing on M2 to M7 without overflow or markers | no global-route overflow; 0 router markers | met (sign-off routing) |
 | DRC and LVS of the GDS | DRC clean on the deck's windows; LVS clean | met (sign-off drc, lvs) |
-| final netlist equal to the RTL | proved, 180 of 42,607 points by 20,000 random cycles | met (sign-off rtl) |
+| final netlist equal to the RTL | proved, 186 of 42,607 points by 20,000 random cycles | met (sign-off rtl) |
 | mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20; the 8 survivors were shown equivalent by hand | met |
 | coverage: 90% of lines and branches | 99.3% of lines, 99.3% of branches | met (also in CI) |
 
-Skew and insertion of clk_core at SS are 347.6 to 414.6 ps (67.0 ps between
-flops), and 107.8 to 111.6 ps for clk_reg, the same in both modes
-(`checks/clock_tree.tcl` on sign-off's extracted parasitics). That check
-reports clock-pin slew as information and leaves the limit to sign-off's
-clocks check, which fails on the four flops above.
+Skew and insertion of clk_core at SS are 323.0 to 433.9 ps (110.9 ps between
+flops; 67.0 ps in the last rebuild), and 121.4 to 125.6 ps for clk_reg, the
+same in both modes (`checks/clock_tree.tcl` on sign-off's extracted
+parasitics). The leaf siblings stand at far registers and hang on their leaf
+buffers' feeds, which adds spread; no skew limit applies, and hold repair
+covers it. That check reports clock-pin slew as information and leaves the
+limit to sign-off's clocks check.
 
 The eight surviving mutants were each traced and found to change no output
 (a clock-gate enable stuck on, reset values of rotation and tag registers that
@@ -106,9 +115,10 @@ the placed design against the floorplan and scan targets.
 
 The full build and sign-off:
 
-    make signoff NUM_CORES=10
+    make signoff NUM_CORES=8
 
-It runs the flow from synthesis to GDS (`make layout`), then `signoff run
+It runs the flow from synthesis to the base GDS and then the four ECO rounds
+(`make layout`), then `signoff run
 signoff/dbf.toml --record`, which writes the figures to `runs/signoff.csv`,
 and then the project's own checks of what the sign-off command does not
 measure (`make own-checks`): the four-state reset check on the RTL and on the
@@ -120,22 +130,25 @@ and FF. The own checks run whatever the verdict, and the target fails if the
 sign-off command or any own check failed. `make selftests` runs each own check
 on a broken input, where it must fail.
 
-`make signoff` was last run from a clean checkout of commit e5a5fbe at ten
-threads, beside other runs (`runs/rebuild.rst`). Its flow stages took 87
-minutes from the checkout to the GDS: synthesis 3, floorplan 2, placement 14,
-clock tree 3, global routing and repair 21, detailed routing 38 and fill,
-final report and GDS 6. At that commit `make layout` went on into the ECO
-stage, which did not route clean and was stopped, so sign-off and the own
-checks were run by hand on the same build afterwards, as the current
-`make signoff` runs them: sign-off took 22 minutes at `-j 12` and the own
-checks 12, beside the repeated sign-off run and a CI run. The whole target at the current commit therefore takes
-about two hours, which has not been measured as one run. Detailed routing
-needs about 23.5 GB of memory.
+`make signoff` was last run as one make run from a clean checkout of commit
+c4902b5, at eight threads with other runs beside it for part of the time
+(`runs/eco-rebuild.rst`): 161 minutes. The flow took 91 minutes to the base
+GDS (synthesis 3, floorplan 2, placement 12, clock tree 3, global routing and
+repair 31, detailed routing 35, fill, final report and GDS 6), round one of
+the ECO 37 (sign-off's extraction 1, repair 5, routing in two attempts 24,
+fill and GDS 8), sign-off about 23 and the own checks about 10. At that
+commit `make layout` ended with round one; rounds two to four, added since,
+took 29 to 35 minutes each by hand on the same build, beside other runs
+(sign-off's extraction 3, repair 4, routing 16 to 20, fill and GDS 6 to 8), so
+the whole target at the current commit is estimated at about four and a
+quarter hours; it has not been measured as one run. Detailed routing of the base needs about 21 GB of
+memory, and each ECO routing attempt about as much.
 
 Other targets: `make cases` regenerates the bench inputs and expected outputs in
 `tests/cases/` from the reference model, `make place` runs the flow through
 detailed placement and repair, and `make -C flow cts grt route final` run the
 later stages one at a time. Each stage keeps its database in
-`build/flow/results/asap7/dbf/base`. `make -C flow eco` runs the ECO stage on
-the routed database into `build/flow/results/asap7/dbf/eco`, and `signoff run
-signoff/dbf.toml -D variant=eco` judges that layout.
+`build/flow/results/asap7/dbf/base`. `make -C flow eco` runs the four ECO
+rounds on the routed database into `build/flow/results/asap7/dbf/eco`, `eco2`,
+`eco3` and `eco4`, and `signoff run signoff/dbf.toml -D variant=NAME` judges
+any of those layouts or the base.
