@@ -70,7 +70,7 @@ stacks, inside the 3% of the specification.
 The tree builder left four leaves with registers more than 50 um away, and
 each got a sibling: one register of ``clk_core``, one of a horizontal-filter
 lane and two pairs of the classifier's gated clock. Sign-off's clocks check
-now passes; the own check reads at most 51.5 ps of clock-pin slew at SS and
+now passes; on round one's layout the own check reads at most 51.5 ps of clock-pin slew at SS and
 43.6 ps at TT. The spread of ``clk_core`` arrivals at the flops is 323.0 to
 433.7 ps at SS (110.7 ps; the last rebuild had 67.0 ps): the siblings stand
 at the far registers and their inputs hang on the leaf buffers' feeds, so
@@ -97,7 +97,7 @@ cells and of their 913 neighbours in the same row were routed again (753 and
 The first routing attempt stopped nine minutes in on the SI pin of
 ``u_line_store.centre_item[20]`` (DRT-1231), a flop that was neither changed
 nor beside a changed cell. The second attempt, from the same saved database
-with that pin's net stripped, went through ten iterations to no marker. In
+with that pin's net stripped, went on to no marker. In
 the router's source, that error comes when none of a pin's access points
 falls inside the worker's box; on this build it stopped once.
 
@@ -125,8 +125,8 @@ routing); the nets of the swapped cells and of their 235 neighbours were
 routed again, in one attempt, to no marker.
 
 At sign-off's extraction of round two, setup passes at +9.0 ps. Hold misses
-by 2.7 ps at the same memory pin, and 19 pins exceed the 320 ps slew limit (2
-at SS up to 321.3 ps, 17 at FF up to 337.2 ps), on two nets that only lay
+by 2.7 ps at the same memory pin, and pins exceed the 320 ps slew limit (2
+at SS up to 321.3 ps, 4 at TT, 17 at FF up to 337.2 ps), on two nets that only lay
 beside swapped cells and were routed again: the 72-load net of ``place11213``
 and the 5-load net of ``place11993``.
 
