@@ -245,3 +245,7 @@ The drop is 19.3 mV (2.76%) on VDD and 17.8 mV (2.55%) on VSS at 76.7 mW (DR-9).
 8 memory clock buffers, 4 leaf siblings, 10,243 hold buffers and 208 repair
 cells after the tree), over the 9,000 (DR-11): the base layout already had
 9,899 hold buffers, and the ECO rounds added 344 more.
+
+The rebuild of the whole target in one make run, at commit 2bb9a73, gave the
+same round-four database (the same MD5 sum), so these figures stand for it
+too.

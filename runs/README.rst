@@ -21,13 +21,15 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `first-full-pass`_         GDS and sign-off    -48.9      -933      -9.9      0           78     14,115
 `rebuild`_                 GDS and sign-off    -32.4      -460      -19.8     0           70     14,153
 `eco-rebuild`_             ECO and sign-off    +19.9      0         +7.9      0           0      14,265
+`one-run-rebuild`_         ECO and sign-off    +19.9      0         +7.9      0           0      14,265
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
 Area is the standard cell area without memories (10,193 um2 more). The DRC
 column counts placement violations (``check_placement``) until the design is
 routed, and router markers after. The first full pass gives sign-off's slack,
 with extracted parasitics and propagated clocks, as do the rebuild and the
-ECO rebuild (its fourth ECO round, signed off).
+ECO rebuild (its fourth ECO round, signed off). The one-run rebuild repeated
+the whole target in one make run and gave the same round-four database.
 
 .. _pdn-second-pass: pdn-second-pass.rst
 .. _scan-swap-constraints: scan-swap-constraints.rst
@@ -38,5 +40,6 @@ ECO rebuild (its fourth ECO round, signed off).
 .. _first-full-pass: first-full-pass.rst
 .. _rebuild: rebuild.rst
 .. _eco-rebuild: eco-rebuild.rst
+.. _one-run-rebuild: one-run-rebuild.rst
 .. _second-placement: second-placement.rst
 .. _third-placement: third-placement.rst

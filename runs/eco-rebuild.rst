@@ -16,8 +16,10 @@ flow since the last rebuild (``rebuild.rst``) were judged by it:
   changed cell routed anew.
 
 The ECO's later rounds were added after this run, from what it showed, and
-were run by hand on the same build with the scripts of the commits named
-below; a clean rebuild with them in one make run has not been made.
+were run one at a time, outside a make run, on the same build with the scripts of the commits named
+below. A later make run of the whole target at commit 2bb9a73
+(``one-run-rebuild.rst``) repeated all four rounds and gave the same
+round-four database.
 
 .. image:: eco-rebuild.png
    :width: 600
@@ -151,8 +153,8 @@ another branch of the net, whose new parasitics it estimated from placement.
 ECO round four
 --------------
 
-Round four (commit a66e313) repairs by hand only what sign-off still failed:
-the driver of the slew net, ``place11993``, is sized up from BUFx5 to BUFx6f,
+Round four (commit a66e313) repairs, by targeted edits, only what sign-off
+still failed: the driver of the slew net, ``place11993``, is sized up from BUFx5 to BUFx6f,
 and a BUFx2 (``eco_hold_0``) goes in front of the memory's ``we_in``. Before
 routing that read +19.9 ps setup, +7.9 ps hold and no slew pin; 4 changed nets
 and 2 of neighbours were routed again. It routed in one

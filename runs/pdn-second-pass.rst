@@ -2,7 +2,7 @@ Power grid built twice
 ======================
 
 The first floorplan of the development top stopped in the power grid step. The
-step ran for 30 minutes at 25 GB and was stopped by hand, after the log had
+step ran for 30 minutes at 25 GB and was stopped, after the log had
 reached its second pass over the core grid::
 
    [INFO PDN-0001] Inserting grid: memories - u_line_store.g_line\[6\].u_line.u_ram

@@ -39,20 +39,20 @@ Flow stages
 All stages ran at ten threads, beside the ECO trials below and a CI run, so
 their times are upper bounds:
 
-=============================  ========  =======================================
-stage                          minutes   result
-=============================  ========  =======================================
-synthesis and scan replacement 3
-floorplan and power grid       2
-placement                      14        scan chains stitched (16)
-clock tree and its repair      3         835 tree buffers, 5,701 hold buffers;
-                                         +20.3 ps setup, +7.1 ps hold legalized
-global route and repair        21        0 overflow; -93.5 ps setup and -69.0 ps
-                                         hold before repair, +13.3 ps and
-                                         -3.6 ps after
-detailed route                 38        70 markers after ten iterations, 23.5 GB
-fill, final report, GDS        6
-=============================  ========  =======================================
+===============================  ========  =======================================
+stage                            minutes   result
+===============================  ========  =======================================
+synthesis and scan replacement   3
+floorplan and power grid         2
+placement                        14        scan chains stitched (16)
+clock tree and its repair        3         835 tree buffers, 5,701 hold buffers;
+                                           +20.3 ps setup, +7.1 ps hold legalized
+global route and repair          21        0 overflow; -93.5 ps setup and -69.0 ps
+                                           hold before repair, +13.3 ps and
+                                           -3.6 ps after
+detailed route                   38        70 markers after ten iterations, 23.5 GB
+fill, final report, GDS          6
+===============================  ========  =======================================
 
 That is 87 minutes from the checkout to the GDS (21:53 to 23:20). The global
 route's repair added 60 buffers for slew, 49 buffers, 160 resized cells and 2

@@ -8,21 +8,19 @@ the previous cleaned frame, and sends out the 1,016 interior columns of each str
 line. It is one flat block in ASAP7 on the reduced M1 to M7 stack at 1.0 GHz, with
 seven 256x128 line buffers and one 128x64 statistics memory.
 
-<img src="runs/rebuild.png" width="480" alt="routed dbf: line buffers back to back along the north edge, statistics memory north-west, logic below the macro row">
+<img src="runs/eco-rebuild.png" width="480" alt="routed dbf after ECO round four: line buffers back to back along the north edge, statistics memory north-west, logic below the macro row">
 
 The design is described in `doc/spec.rst`, its ports and registers in
 `doc/interface.rst`, and the findings of the plan's review in `doc/design_review.rst`.
 
 ## Status
 
-The block was rebuilt from a clean checkout of commit c4902b5 with
-`make signoff` (161 minutes at eight threads), which for the first time ran
-from the checkout through an ECO round, sign-off and the own checks in one
-make run. The three later ECO rounds were then added and run by hand on the
-same build (`runs/eco-rebuild.rst`). On the last of them (variant eco4),
-`signoff run signoff/dbf.toml --record` at commit c18095a ends
-**SIGNOFF PASS**: 28 checks pass, six do not apply, and `signoff/pending` is
-empty (figures in `runs/signoff.csv`). Since the last rebuild:
+The block was rebuilt from a clean checkout of commit 2bb9a73 with
+`make signoff NUM_CORES=8` in one make run of 4 hours 11 minutes: the flow to
+the base GDS, all four ECO rounds, sign-off and the own checks
+(`runs/one-run-rebuild.rst`). It ends **SIGNOFF PASS**: 28 checks pass, six
+do not apply, and `signoff/pending` is empty (figures in `runs/signoff.csv`).
+Since the rebuild of `runs/rebuild.rst`:
 
 - routing: the grid's M2 to M5 via stacks are two cuts wide; their sixteen-cut
   M3 bars had caused all 70 router markers. The base layout routes with none.
@@ -39,11 +37,11 @@ Still open, outside sign-off: the tree, hold and repair cells come to 11,287
 against the design review's 9,000 (DR-11), and the placed cells to about
 twice the plan's 50,000 (below). The own checks all pass on the same layout.
 
-A clean rebuild with all four rounds in one make run has not been made: the
-flow stages up to the base GDS and round one are those of the timed run, and
-rounds two to four ran with the scripts of commits 6fa1f07, dbdd6f4 and
-a66e313 (the ECO's settings are in `flow/Makefile`). A rebuild would start
-rounds two to four from a new round one, so its figures could differ.
+The four ECO rounds were first run one at a time, outside a make run, on the
+build of commit c4902b5, with the scripts of commits 6fa1f07, dbdd6f4 and
+a66e313 (`runs/eco-rebuild.rst`), and signed off at commit c18095a. The one
+make run at commit 2bb9a73 repeated them exactly: its round-four database has
+the same MD5 sum, and sign-off recorded the same figures.
 
 RTL freeze: the RTL of commit 8c99a00 (`rtl/` unchanged since) is frozen. The
 synthesized standard cells of the freeze took 13,358.3 um2 and the macros
@@ -53,9 +51,10 @@ that outline from `flow/outline.mk`. The synthesis change since the freeze
 adds 0.2% of area, inside it. Later RTL changes need a reason from a report, a
 review or a failing test, given in their commit.
 
-Figures below come from ECO round four of the rebuild of commit c4902b5
-(`runs/eco-rebuild.rst`), with `signoff run signoff/dbf.toml --record` and
-`make own-checks` at commit c18095a, unless the row says otherwise. The
+Figures below come from ECO round four, as signed off at commit c18095a on
+the earlier build (`runs/eco-rebuild.rst`) and again in the one make run at
+commit 2bb9a73 (`runs/one-run-rebuild.rst`), which gave the same database and
+the same figures, unless the row says otherwise. The
 memories have only a typical timing view, derated by 10%, so every figure that
 involves them is an estimate.
 
@@ -78,7 +77,7 @@ involves them is an estimate.
 | routing on M2 to M7 without overflow or markers | no global-route overflow; 0 router markers | met (sign-off routing) |
 | DRC and LVS of the GDS | DRC clean on the deck's windows; LVS clean | met (sign-off drc, lvs) |
 | final netlist equal to the RTL | proved, 186 of 42,607 points by 20,000 random cycles | met (sign-off rtl) |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20; the 8 survivors were shown equivalent by hand | met |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20; each of the 8 survivors was traced to a change that alters no output | met |
 | coverage: 90% of lines and branches | 99.3% of lines, 99.3% of branches | met (also in CI) |
 
 Skew and insertion of clk_core at SS are 323.0 to 433.9 ps (110.9 ps between
@@ -131,18 +130,14 @@ sign-off command or any own check failed. `make selftests` runs each own check
 on a broken input, where it must fail.
 
 `make signoff` was last run as one make run from a clean checkout of commit
-c4902b5, at eight threads with other runs beside it for part of the time
-(`runs/eco-rebuild.rst`): 161 minutes. The flow took 91 minutes to the base
-GDS (synthesis 3, floorplan 2, placement 12, clock tree 3, global routing and
-repair 31, detailed routing 35, fill, final report and GDS 6), round one of
-the ECO 37 (sign-off's extraction 1, repair 5, routing in two attempts 24,
-fill and GDS 8), sign-off about 23 and the own checks about 10. At that
-commit `make layout` ended with round one; rounds two to four, added since,
-took 29 to 35 minutes each by hand on the same build, beside other runs
-(sign-off's extraction 3, repair 4, routing 16 to 20, fill and GDS 6 to 8), so
-the whole target at the current commit is estimated at about four and a
-quarter hours; it has not been measured as one run. Detailed routing of the base needs about 21 GB of
-memory, and each ECO routing attempt about as much.
+2bb9a73, at eight threads with nothing else on the machine
+(`runs/one-run-rebuild.rst`): 4 hours 11 minutes, exit status 0. The flow
+took 89 minutes to the base GDS (synthesis 3, floorplan 2, placement 11,
+clock tree 3, global routing and repair 28, detailed routing 36, fill, final
+report and GDS 6), ECO round one 40 (its routing needs two attempts), rounds
+two to four 27 to 29 each, sign-off 24 and the own checks 13. Detailed
+routing of the base needs about 21 GB of memory (21.2 GB peak over the run),
+and each ECO routing attempt about 20 GB.
 
 Other targets: `make cases` regenerates the bench inputs and expected outputs in
 `tests/cases/` from the reference model, `make place` runs the flow through
