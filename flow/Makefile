@@ -192,6 +192,19 @@ snapshot:
 	  openroad -exit -no_init $(FLOW)/snapshot.tcl > /dev/null
 	$(KLAYOUT_PYTHON) $(FLOW)/snapshot.py $(REPORTS)/snapshot.tsv $(REPORTS)/snapshot.png
 
+# README picture of a routed database, 960 px wide for 480 px on the page: memories, logic
+# density, M7 straps and the M7 band. Relative paths are taken from the project's root, e.g.
+# make -C flow layout-picture PICTURE_DB=build/flow/results/asap7/dbf/eco4/6_final.odb PICTURE_PNG=runs/signed-off-layout.png
+PICTURE_DB ?= $(WORK)/results/asap7/dbf/eco4/6_final.odb
+PICTURE_PNG ?= $(REPORTS)/layout_picture.png
+PICTURE_TSV ?= $(REPORTS)/layout_picture.tsv
+.PHONY: layout-picture
+layout-picture:
+	cd $(PROJECT) && test -f $(PICTURE_DB) && mkdir -p $(dir $(PICTURE_PNG)) $(dir $(PICTURE_TSV))
+	cd $(PROJECT) && PICTURE_DB=$(PICTURE_DB) PICTURE_TSV=$(PICTURE_TSV) \
+	  openroad -exit -no_init -threads 2 $(FLOW)/layout_picture.tcl > /dev/null
+	cd $(PROJECT) && $(KLAYOUT_PYTHON) $(FLOW)/layout_picture.py $(PICTURE_TSV) $(PICTURE_PNG)
+
 # Cell classes of the last stage reached
 cells:
 	cd $(PROJECT) && CELLS_DB=$(lastword $(sort $(wildcard $(RESULTS)/[1-6]_*.odb))) openroad -exit -no_init $(FLOW)/cells.tcl
