@@ -108,3 +108,9 @@ min = 1.95
 [[goal]]
 figure = "bench_latency_cycles"
 max = 3616
+
+# 3:2 outline of the RTL freeze at 48% utilization: 276.588 x 184.410 um
+[[goal]]
+figure = "die_area_um2"
+min = 51005
+max = 51006
