@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 NUM_CORES ?= 4
 
-.PHONY: test model-test cases function flow-ci early targets place layout signoff own-checks selftests clean
+.PHONY: test model-test cases function flow-ci early targets place layout views signoff own-checks selftests clean
 
 # The test command of the README and of CI
 test: model-test function reset-x flow-ci early targets
@@ -38,11 +38,16 @@ place:
 layout:
 	$(MAKE) -C flow eco NUM_CORES=$(NUM_CORES)
 
-# Everything from a clean checkout: layout, the full sign-off with its figures recorded in
-# runs/signoff.csv, then the project's own checks of what sign-off does not measure. The own
+# Hand-off views of the signed-off layout in build/views (flow/views.mk); `make views-update`
+# copies the abstract and the timing models to views/, where sign-off holds them equal.
+views: layout
+	$(MAKE) -j3 view-files
+
+# Everything from a clean checkout: layout, views, the full sign-off with its figures recorded
+# in runs/signoff.csv, then the project's own checks of what sign-off does not measure. The own
 # checks run whatever the verdict, and the target fails if the sign-off command or any of them
 # failed.
-signoff: layout
+signoff: views
 	status=0; \
 	$(SIGNOFF) run signoff/dbf.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) -k own-checks CLOCK_SPEF_DIR=build/signoff/dbf/parasitics || status=1; \
@@ -56,4 +61,4 @@ selftests: reset-x-selftest scan-flush-selftest layout-selftests
 clean:
 	$(MAKE) -C flow clean
 
-include checks/verify.mk checks/layout.mk
+include checks/verify.mk checks/layout.mk flow/views.mk

@@ -36,6 +36,16 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
+# Hand-off views: the committed abstract and timing models equal the ones that `make views`
+# builds from this layout (`make views-update` copies them over).
+[[rebuilt]]
+committed = "views/dbf.lef"
+built = "build/views/dbf.lef"
+
+[[rebuilt]]
+committed = "views/dbf_*.lib"
+built = "build/views/dbf_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
