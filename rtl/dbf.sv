@@ -36,6 +36,11 @@ module dbf #(
 
   import dbf_pkg::*;
 
+  // Only four lanes (two passes per word) and eight (one pass) are built
+  if (LANES != 4 && LANES != 8) begin : g_lanes_not_built
+    $fatal(1, "dbf: LANES = %0d is not built, only 4 or 8", LANES);
+  end
+
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 

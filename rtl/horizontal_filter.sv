@@ -25,7 +25,12 @@ module horizontal_filter #(
 );
 
   localparam int COLUMNS = 8;
-  localparam int PASSES = COLUMNS / LANES;
+  // Passes over one word: two at four lanes, one at eight. No other count is built.
+  localparam int PASSES = (LANES == 4) ? 2 : (LANES == 8) ? 1 : 0;
+
+  if (LANES != 4 && LANES != 8) begin : g_lanes_not_built
+    $fatal(1, "horizontal_filter: LANES = %0d is not built, only 4 or 8", LANES);
+  end
 
   // Clock gate
   logic       lane_clk;
@@ -108,7 +113,7 @@ module horizontal_filter #(
 
   if (PASSES == 2) begin : g_two_pass_valid
     assign lane_valid = valid_stage[1] || valid_stage[2];
-  end else begin : g_one_pass_valid
+  end else if (PASSES == 1) begin : g_one_pass_valid
     assign lane_valid = valid_stage[1];
   end
 
@@ -175,7 +180,7 @@ module horizontal_filter #(
         end
       end
     end
-  end else begin : g_one_pass_results
+  end else if (PASSES == 1) begin : g_one_pass_results
     // A lane input changes at the earliest with the next word, two cycles on,
     // so the lane result still holds this word at stage 4.
     always_ff @(posedge lane_clk) begin
