@@ -1213,16 +1213,81 @@ and each macro pin channel keeps room for them. These are estimates.
 Cells by unit
 -------------
 
-The architecture plan estimated the cells of each unit before the RTL was
-written. Those per-unit estimates were low for ASAP7 cells. The counts measured
-on the synthesized and placed design, by unit and by cell class, are kept in the
-run records and the README rather than here.
+The architecture plan estimated about 45,000 cells for the units and 9,000
+for the clock tree, hold and repair cells, near the requirement's estimate
+of about 50,000 placed cells. Synthesized in ASAP7 with the flow's
+own script, but with the hierarchy kept, the units at LANES = 4 come to:
 
-LANES is the one parameter that moves the cell count much. It is 4 or 8, and the
-RTL keeps 4, the smaller value. Throughput holds at either value. At LANES = 2
-each lane would need two filter slices to keep the rate, so it would save almost
-nothing.
+.. list-table::
+   :header-rows: 1
 
+   * - Unit
+     - Plan (cells)
+     - Cells
+     - Flops
+   * - ``axis_input`` (cur and prev)
+     - 1,200
+     - 3,603
+     - 637
+   * - ``line_store``
+     - 11,000
+     - 37,001
+     - 5,519
+   * - ``classifier``
+     - 8,000
+     - 16,901
+     - 1,957
+   * - ``vertical_filter``
+     - 6,000
+     - 27,594
+     - 2,474
+   * - ``horizontal_filter``, with four ``filter_lane`` of 3,564 cells
+     - 12,000
+     - 18,870
+     - 2,416
+   * - ``dering``
+     - 3,000
+     - 1,545
+     - 178
+   * - ``axis_output``
+     - 1,500
+     - 2,168
+     - 417
+   * - ``reg_port``, ``reg_bank``
+     - 2,500
+     - 2,628
+     - 356
+   * - clock gates, synchronizers, reset copies
+     -
+     - 47
+     - 11
+   * - Total
+     - 45,200
+     - 110,357
+     - 13,965
+
+Each unit is mapped on its own here, so constants and unused outputs do not
+cross its ports, and its ports are buffered separately. The sum is therefore
+about 10% above the synthesis of the flattened block, which gives 99,839
+cells and 13,622 flops. The planned size is thus about 100,000 cells after
+synthesis and about 110,000 placed, with the tree, hold and repair cells. The
+requirement's estimate of about 50,000 placed cells is not met. The line
+store (26,000 cells over its plan) and the vertical filter (21,600 over) account for
+about three quarters of the difference, and the classifier (8,900 over) and
+the horizontal filter (6,900 over) for most of the rest.
+
+LANES is the one parameter that moves the cell count much. The RTL builds 4
+and 8 and keeps 4. At LANES = 8 the four extra lanes add 11,639 cells and 720
+flops to the flattened block. LANES = 2 is not a smaller design here. A word
+of eight sample columns arrives every second cycle, so two lanes would have
+to filter four columns each per word, two in every cycle, while a
+``filter_lane`` takes one column per cycle. Each lane would then need two
+filter slices, which are the four filters of LANES = 4 with a column select
+in front of them. With one slice per lane a word would take four cycles. Even
+if only the lines with a horizontal pass, one in eight, ran at that half
+rate, the output would fall to 8 x 1,016 / (9 x 512) = 1.76 pixels per cycle,
+below the 1.95 required. Elaboration stops with a message for any LANES
+other than 4 and 8.
 
 Status
 ======

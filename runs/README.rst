@@ -22,6 +22,7 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `rebuild`_                 GDS and sign-off    -32.4      -460      -19.8     0           70     14,153
 `eco-rebuild`_             ECO and sign-off    +19.9      0         +7.9      0           0      14,265
 `one-run-rebuild`_         ECO and sign-off    +19.9      0         +7.9      0           0      14,265
+`size-by-unit`_            synthesis           n/a        n/a       n/a       n/a         n/a    13,399
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
 Area is the standard cell area without memories (10,193 um2 more). The DRC
@@ -41,5 +42,6 @@ the whole target in one make run and gave the same round-four database.
 .. _rebuild: rebuild.rst
 .. _eco-rebuild: eco-rebuild.rst
 .. _one-run-rebuild: one-run-rebuild.rst
+.. _size-by-unit: size-by-unit.rst
 .. _second-placement: second-placement.rst
 .. _third-placement: third-placement.rst
