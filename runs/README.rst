@@ -22,6 +22,7 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `rebuild`_                 GDS and sign-off    -32.4      -460      -19.8     0           70     14,153
 `eco-rebuild`_             ECO and sign-off    +19.9      0         +7.9      0           0      14,265
 `one-run-rebuild`_         ECO and sign-off    +19.9      0         +7.9      0           0      14,265
+`hold-clock-analysis`_     analysis, round 4   +19.9      0         +7.9      0           0      14,265
 `size-by-unit`_            synthesis           n/a        n/a       n/a       n/a         n/a    13,399
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
@@ -31,6 +32,9 @@ routed, and router markers after. The first full pass gives sign-off's slack,
 with extracted parasitics and propagated clocks, as do the rebuild and the
 ECO rebuild (its fourth ECO round, signed off). The one-run rebuild repeated
 the whole target in one make run and gave the same round-four database.
+The hold and clock analysis ran no flow: it times that database again with
+sign-off's extraction to explain its hold buffers, its clock spread and its
+worst setup path.
 
 .. _pdn-second-pass: pdn-second-pass.rst
 .. _scan-swap-constraints: scan-swap-constraints.rst
@@ -42,6 +46,7 @@ the whole target in one make run and gave the same round-four database.
 .. _rebuild: rebuild.rst
 .. _eco-rebuild: eco-rebuild.rst
 .. _one-run-rebuild: one-run-rebuild.rst
+.. _hold-clock-analysis: hold-clock-analysis.rst
 .. _size-by-unit: size-by-unit.rst
 .. _second-placement: second-placement.rst
 .. _third-placement: third-placement.rst
