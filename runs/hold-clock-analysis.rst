@@ -10,7 +10,7 @@ worst setup path at SS. No flow setting, flow script or RTL was changed.
 
 The figures come from the scripts in ``runs/analysis``, each headed by a
 comment. ``runs/analysis/run.sh`` makes them all again into
-``/var/cache/dbf-analysis`` (or a folder given to it): ``hold_stages.tcl``
+``build/analysis`` (or a folder given to it): ``hold_stages.tcl``
 reads the stage databases, then six timing sessions, two at a time, load the
 layout as ``checks/clock_tree.tcl`` and sign-off's timing do (``load.tcl``:
 the platform's Liberty of the corner as ``checks/layout.mk`` lists it, the

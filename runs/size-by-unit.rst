@@ -199,8 +199,8 @@ Synthesis at LANES 4 after the edit
 minutes 4 seconds (12:41:45 to 12:45:50, Yosys 3 minutes 36 seconds). Its
 netlist is the signed-off build's, byte for byte::
 
-    516ee91cd142b3e7da292d1330ac2b60  build/flow/results/asap7/dbf/base/1_2_yosys.v
-    516ee91cd142b3e7da292d1330ac2b60  /var/cache/dbf-rel2/flow/results/asap7/dbf/base/1_2_yosys.v
+    516ee91cd142b3e7da292d1330ac2b60  1_2_yosys.v of the edited RTL
+    516ee91cd142b3e7da292d1330ac2b60  1_2_yosys.v of the signed-off build (2bb9a73)
 
 The cell report is the same too (99,839 standard cells, 13,398.9 um2, 13,614
 flops scan-replaced), so the frozen outline and every later figure stand.

@@ -192,4 +192,4 @@ def main(out):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1] if len(sys.argv) > 1 else "/var/cache/dbf-analysis")
+    main(sys.argv[1] if len(sys.argv) > 1 else "build/analysis")

@@ -1,11 +1,11 @@
 #!/bin/sh
 # Makes the figures of runs/hold-clock-analysis.rst again: six timing sessions, two at a time, then the summaries.
-# Usage, from anywhere: runs/analysis/run.sh [OUT_DIR] (default /var/cache/dbf-analysis)
+# Usage, from anywhere: runs/analysis/run.sh [OUT_DIR] (default build/analysis)
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${1:-/var/cache/dbf-analysis}
-mkdir -p "$out"
 cd "$root"
+out=${1:-build/analysis}
+mkdir -p "$out"
 export ANALYSIS_OUT="$out"
 openroad -no_splash -no_init -threads 3 -exit runs/analysis/hold_stages.tcl > "$out/hold_stages.log" 2>&1
 
