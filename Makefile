@@ -53,12 +53,12 @@ signoff: views
 	$(MAKE) -k own-checks CLOCK_SPEF_DIR=build/signoff/dbf/parasitics || status=1; \
 	exit $$status
 
-own-checks: reset-x reset-x-gates scan-flush layout-checks
+own-checks: reset-x reset-x-gates scan-flush layout-checks views-checks
 
 # Each own check on a broken input, where it must fail
-selftests: reset-x-selftest scan-flush-selftest layout-selftests
+selftests: reset-x-selftest scan-flush-selftest layout-selftests views-selftests
 
 clean:
 	$(MAKE) -C flow clean
 
-include checks/verify.mk checks/layout.mk flow/views.mk
+include checks/verify.mk checks/layout.mk flow/views.mk checks/views.mk

@@ -41,9 +41,9 @@ set file [open $out w]
 puts $file "/* dbf timing model, functional mode, corner $corner"
 puts $file " * Written by write_timing_model (flow/views_lib.tcl, make views) from the routed database"
 puts $file " * with sign-off's extracted parasitics and the functional constraints without drivers."
-puts $file " * Arcs include the block's on-chip variation derates (5% on cells and nets, 10% on the"
-puts $file " * memories). The memories have a typical timing view only, so every figure that involves"
-puts $file " * them is an estimate. Generated file: rebuild it, do not edit it. */"
+puts $file " * The arcs are nominal: write_timing_model leaves the constraints' derates out, so the"
+puts $file " * chip applies its own. The memories have a typical timing view only, so every figure that"
+puts $file " * involves them is an estimate. Generated file: rebuild it, do not edit it. */"
 puts -nonewline $file $body
 close $file
 puts "views_lib: wrote $out"
