@@ -24,6 +24,7 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `one-run-rebuild`_         ECO and sign-off    +19.9      0         +7.9      0           0      14,265
 `hold-clock-analysis`_     analysis, round 4   +19.9      0         +7.9      0           0      14,265
 `size-by-unit`_            synthesis           n/a        n/a       n/a       n/a         n/a    13,399
+`hand-off-views`_          views, sign-off     +19.9      0         +7.9      0           0      14,265
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
 Area is the standard cell area without memories (10,193 um2 more). The DRC
@@ -34,7 +35,8 @@ ECO rebuild (its fourth ECO round, signed off). The one-run rebuild repeated
 the whole target in one make run and gave the same round-four database.
 The hold and clock analysis ran no flow: it times that database again with
 sign-off's extraction to explain its hold buffers, its clock spread and its
-worst setup path.
+worst setup path. The hand-off views were built from that database, and
+sign-off judged it again with the outline goal and the views.
 
 .. _pdn-second-pass: pdn-second-pass.rst
 .. _scan-swap-constraints: scan-swap-constraints.rst
@@ -48,5 +50,6 @@ worst setup path.
 .. _one-run-rebuild: one-run-rebuild.rst
 .. _hold-clock-analysis: hold-clock-analysis.rst
 .. _size-by-unit: size-by-unit.rst
+.. _hand-off-views: hand-off-views.rst
 .. _second-placement: second-placement.rst
 .. _third-placement: third-placement.rst
