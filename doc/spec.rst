@@ -1292,10 +1292,12 @@ other than 4 and 8.
 Status
 ======
 
-The RTL was frozen with the RTL of commit 8c99a00 (``rtl/`` has not changed
-since), after the first pass to GDS and sign-off called for no RTL change. The
-outline above is the flow's from then on. Later RTL changes need a reason from
-a report, a review or a failing test, given in their commit.
+The RTL was frozen with the RTL of commit 8c99a00, after the first pass to
+GDS and sign-off called for no RTL change. The outline above is the flow's
+from then on. Later RTL changes need a reason from a report, a review or a
+failing test, given in their commit. One has followed: elaboration stops for
+LANES other than 4 and 8 (commit e8a4452), found when the planned size was
+measured, and the synthesized netlist at LANES = 4 is the same as before.
 
 The implementation figures (synthesized cell and flop counts by class, the
 outline, timing at both corners, IR drop, and the throughput and latency
