@@ -56,3 +56,42 @@ The goal reads ``die_area_um2/min: 51006 (at least 51005)`` and
 51,005.6 um2. The rebuilt check found ``views/dbf.lef`` equal to the built one
 and 0 entries that differ in each of the three models. Every figure of
 ``runs/signoff.csv`` was met within 2% (record), so it was not recorded again.
+
+Own checks of the views
+-----------------------
+
+``make views-checks`` at commit 0348f1f on the rebuilt views took 4 min 14 s.
+The abstract matches the database in all 250 pins and 908 pin shapes, with
+VDD's 332 and VSS's 328 shapes at the north and south edges outside the band,
+the band under the M7 obstruction and nothing on M8, M9, V7 or V8. The models
+agree with the flat block in all 2,472 comparisons (206 ports, setup and
+hold, each with and without derates, at three corners):
+
+======  ==============================  =============================  ================================
+corner  setup, model less flat (ps)     hold, model less flat (ps)     least margin
+======  ==============================  =============================  ================================
+SS      -2.2 to +28.6                   +1.3 to +38.2                  ``out_tready`` hold, 38.2 of 41.3
+TT      -5.0 to +25.1                   +3.2 to +27.8                  ``out_tready`` hold, 27.8 of 34.8
+FF      -5.5 to +22.3                   +4.0 to +21.3                  ``out_tready`` hold, 21.3 of 31.2
+======  ==============================  =============================  ================================
+
+The inputs' differences grow by 4.1 to 4.9% of the path when the derates are
+on, and not at all without them: ``write_timing_model`` leaves the derates
+out of the arcs. The first header of the models said the opposite and was
+corrected; the figures did not change. The reset pins are listed but not
+compared, since their 1 ns bound ignores clock latency and the model's check
+does not. Out of ``make selftests``, the broken abstract (``clk_core`` moved
+by 0.192 um, the band rectangle removed, an M8 rectangle added) and the broken
+SS model (the setup arc of ``cur_tvalid`` removed, the clock-to-output tables
+of ``out_tvalid`` scaled by 1.2) fail as they should::
+
+    views_lef: FAIL obstruction on M8 (1 rectangles), which the block leaves to the chip
+    views_lef: FAIL pin clk_core: M5 (138.288 0.000 138.312 0.084) moved to M5 (138.480 0.000 138.504 0.084)
+    views_lef: FAIL the band x 92.196 to 184.392 um is not covered by an M7 obstruction (2 rectangles on M7)
+    views_lib: FAIL SS cur_tvalid setup: constrained in the flat block only (flat 122.47, model -)
+    views_lib: FAIL SS out_tvalid setup: model 90.62 ps against flat 209.35 ps, -118.73 ps outside 47.4 ps
+    views_lib: FAIL SS out_tvalid hold: model 337.00 ps against flat 213.78 ps, +123.22 ps outside 43.1 ps
+
+Not checked here: the netlist and SDC views against the layout, pin access
+under the abstract's M4 and M5 obstructions, and errors in a model smaller
+than the tolerance (a single setup value off by 20% is about 10 to 20 ps).
