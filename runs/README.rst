@@ -25,6 +25,7 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `hold-clock-analysis`_     analysis, round 4   +19.9      0         +7.9      0           0      14,265
 `size-by-unit`_            synthesis           n/a        n/a       n/a       n/a         n/a    13,399
 `hand-off-views`_          views, sign-off     +19.9      0         +7.9      0           0      14,265
+`release-1.0`_             release, sign-off    +19.9      0         +7.9      0           0      14,265
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
 Area is the standard cell area without memories (10,193 um2 more). The DRC
@@ -36,7 +37,9 @@ the whole target in one make run and gave the same round-four database.
 The hold and clock analysis ran no flow: it times that database again with
 sign-off's extraction to explain its hold buffers, its clock spread and its
 worst setup path. The hand-off views were built from that database, and
-sign-off judged it again with the outline goal and the views.
+sign-off judged it again with the outline goal and the views. Release 1.0
+was built from an empty build folder, signed off and passed the release run,
+with the same round-four database.
 
 .. _pdn-second-pass: pdn-second-pass.rst
 .. _scan-swap-constraints: scan-swap-constraints.rst
@@ -51,5 +54,6 @@ sign-off judged it again with the outline goal and the views.
 .. _hold-clock-analysis: hold-clock-analysis.rst
 .. _size-by-unit: size-by-unit.rst
 .. _hand-off-views: hand-off-views.rst
+.. _release-1.0: release-1.0.rst
 .. _second-placement: second-placement.rst
 .. _third-placement: third-placement.rst

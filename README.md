@@ -8,55 +8,14 @@ the previous cleaned frame, and sends out the 1,016 interior columns of each str
 line. It is one flat block in ASAP7 on the reduced M1 to M7 stack at 1.0 GHz, with
 seven 256x128 line buffers and one 128x64 statistics memory.
 
-<img src="runs/eco-rebuild.png" width="480" alt="routed dbf after ECO round four: line buffers back to back along the north edge, statistics memory north-west, logic below the macro row">
+<img src="runs/signed-off-layout.png" width="480" alt="signed-off dbf layout: seven line buffers in a row along the north edge with the statistics memory in the north-west corner, placed logic shaded by density below them, and M7 supply straps over the west and east thirds with the middle-third band free of M7">
 
-The design is described in `doc/spec.rst`, its ports and registers in
-`doc/interface.rst`, and the findings of the plan's review in `doc/design_review.rst`.
-
-## Status
-
-The block was rebuilt from a clean checkout of commit 2bb9a73 with
-`make signoff NUM_CORES=8` in one make run of 4 hours 11 minutes: the flow to
-the base GDS, all four ECO rounds, sign-off and the own checks
-(`runs/one-run-rebuild.rst`). It ends **SIGNOFF PASS**: 28 checks pass, six
-do not apply, and `signoff/pending` is empty (figures in `runs/signoff.csv`).
-Since the rebuild of `runs/rebuild.rst`:
-
-- routing: the grid's M2 to M5 via stacks are two cuts wide; their sixteen-cut
-  M3 bars had caused all 70 router markers. The base layout routes with none.
-- clocks: registers more than 50 um from their leaf buffer get a sibling of it
-  (four leaves on this build); no clock pin is over 60 ps of slew at typical.
-- electrical and slack: four ECO rounds at sign-off's own extraction, each
-  from the layout of the round before. The base layout read -41.1 ps setup,
-  -16.2 ps hold and 190 slew pins; after round one -30.1 ps, -2.5 ps and none;
-  after round two +9.0 ps, -2.7 ps and 19; after round three +19.9 ps, -2.8 ps
-  and 2; after round four +19.9 ps, +7.9 ps and
-  none.
-
-Still open, outside sign-off: the tree, hold and repair cells come to 11,287
-against the design review's 9,000 (DR-11), and the placed cells to about
-twice the plan's 50,000 (below). The own checks all pass on the same layout.
-
-The four ECO rounds were first run one at a time, outside a make run, on the
-build of commit c4902b5, with the scripts of commits 6fa1f07, dbdd6f4 and
-a66e313 (`runs/eco-rebuild.rst`), and signed off at commit c18095a. The one
-make run at commit 2bb9a73 repeated them exactly: its round-four database has
-the same MD5 sum, and sign-off recorded the same figures.
-
-RTL freeze: the RTL of commit 8c99a00 (`rtl/` unchanged since) is frozen. The
-synthesized standard cells of the freeze took 13,358.3 um2 and the macros
-10,192.5 um2, which at 48% utilization and 3:2 give a die of 276.588 x
-184.410 um (51,005 um2) and a core of 272.268 x 180.090 um. The flow takes
-that outline from `flow/outline.mk`. The synthesis change since the freeze
-adds 0.2% of area, inside it. Later RTL changes need a reason from a report, a
-review or a failing test, given in their commit.
-
-Figures below come from ECO round four, as signed off at commit c18095a on
-the earlier build (`runs/eco-rebuild.rst`) and again in the one make run at
-commit 2bb9a73 (`runs/one-run-rebuild.rst`), which gave the same database and
-the same figures, unless the row says otherwise. The
-memories have only a typical timing view, derated by 10%, so every figure that
-involves them is an estimate.
+Figures in the table come from ECO round four, the layout that is signed
+off (`runs/eco-rebuild.rst`), which the release run of commit 994fcb4 built
+again with the same database (`runs/release-1.0.rst`), unless a row says
+otherwise.
+The memories have only a typical timing view, derated by 10%, so every figure
+that involves them is an estimate.
 
 | target (specification) | measured | status |
 |---|---|---|
@@ -65,34 +24,110 @@ involves them is an estimate.
 | clk_core 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | +19.9 ps setup slack | met (sign-off slack) |
 | hold at FF, 8 ps uncertainty | +7.9 ps | met (sign-off slack) |
 | slew and capacitance within Liberty's limits | no pin over at SS, TT or FF | met (sign-off electrical) |
-| about 50,000 placed cells | 108,269 placed standard cells, 14,265 um2 (99,839 after synthesis, 13,614 scan flops) | missed: about twice the plan, see `runs/first-synthesis.rst`; within the synthesized size limit of sign-off |
+| about 50,000 placed cells | 108,269 placed standard cells, 14,265 um2 (99,839 after synthesis, 13,614 scan flops) | missed; the planned size is corrected to about 100,000 cells after synthesis and 110,000 placed (`runs/size-by-unit.rst`), because the line store and the vertical filter, and then the classifier and the horizontal filter, came out far above their estimates |
 | SLVT at most 32% of cells | 0.24% | met (`checks/layout_figures.tcl`) |
 | starting utilization 48%, 3:2 outline | 48% at floorplan, 49.88% routed; die 276.588 x 184.410 um | met; outline frozen |
+| outline of the RTL freeze, die 51,005 to 51,006 um2 (goal) | 51,006 um2 as sign-off rounds it (276.588 x 184.410 um) | met (sign-off goals) |
 | static IR drop at most 3% per rail, fed at the north and south M7 pins (DR-9) | 19.3 mV (2.76%) on VDD, 17.8 mV (2.55%) on VSS, at 76.7 mW | met (sign-off ir) |
 | 16 scan chains of at most 1,000 flops | 15 x 904 (897) on clk_core, 61 on clk_reg; all 16 flush in the final netlist | met (`checks/scan_flush.py`) |
 | no control output unknown after reset (DR-4) | none, on the RTL and on the final netlist | met (`checks/reset_x.py`) |
 | M7 band empty, no M8 or M9 | 0 block shapes on M7 in the band; 0 shapes on M8, M9, V7, V8 in the GDS | met (`checks/band_m7.tcl`, `checks/gds_layers.py`) |
 | clock-pin slew at most 60 ps at typical | 43.6 ps | met (sign-off clocks; `checks/clock_tree.tcl`) |
-| tree, hold and repair cells within the 9,000 of the design review (DR-11) | 11,287: 824 tree buffers, 8 memory clock buffers, 4 leaf siblings, 10,243 hold buffers and 208 repair cells, counted in the database | missed; the last rebuild had 9,086, not about 7,500 as this table said, which came from the repair steps' messages |
+| tree, hold and repair cells within the 9,000 of the design review (DR-11) | 11,287: 824 tree buffers, 8 memory clock buffers, 4 leaf siblings, 10,243 hold buffers and 208 repair cells, counted in the database | missed; causes and remedies under Open items |
 | routing on M2 to M7 without overflow or markers | no global-route overflow; 0 router markers | met (sign-off routing) |
 | DRC and LVS of the GDS | DRC clean on the deck's windows; LVS clean | met (sign-off drc, lvs) |
 | final netlist equal to the RTL | proved, 186 of 42,607 points by 20,000 random cycles | met (sign-off rtl) |
 | mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20; each of the 8 survivors was traced to a change that alters no output | met |
 | coverage: 90% of lines and branches | 99.3% of lines, 99.3% of branches | met (also in CI) |
 
-Skew and insertion of clk_core at SS are 323.0 to 433.9 ps (110.9 ps between
-flops; 67.0 ps in the last rebuild), and 121.4 to 125.6 ps for clk_reg, the
-same in both modes (`checks/clock_tree.tcl` on sign-off's extracted
-parasitics). The leaf siblings stand at far registers and hang on their leaf
-buffers' feeds, which adds spread; no skew limit applies, and hold repair
-covers it. That check reports clock-pin slew as information and leaves the
-limit to sign-off's clocks check.
+## Status
 
-The eight surviving mutants were each traced and found to change no output
-(a clock-gate enable stuck on, reset values of rotation and tag registers that
-are only read relative to or behind a valid bit, a compare bit that the mapped
-logic ignores, and similar). The sign-off tool's own proof gave up on them in
-its time limit, so they are counted as survivors.
+Release 1.0 is commit 994fcb4 (`runs/release-1.0.rst`). A clean clone with
+an empty build folder was built with `make layout NUM_CORES=8` and then, at
+994fcb4, `make signoff NUM_CORES=8`: the layout, the views, **SIGNOFF PASS**
+(29 checks pass, the rest do not apply, `signoff/pending` is empty) and every
+own check passing. `signoff run signoff/dbf.toml --release` then ended
+**SIGNOFF PASS** as well (30 checks pass, four do not apply). The layout started at commit a9ef1ab, whose flow inputs are
+those of 994fcb4, and the clone was moved to 994fcb4 before `make signoff`,
+which found every flow stage up to date. The round-four database has the same
+MD5 sum as the one signed off before, so the figures in the table stand for
+the release. The block was also signed off with the outline goal and the
+views on the earlier build of commit 2bb9a73 (`runs/hand-off-views.rst`).
+
+The RTL of commit 8c99a00 is frozen. One change has followed, for a finding of
+the size review: elaboration stops with a message for any LANES other than 4
+or 8 (commit e8a4452). The flow's synthesis of the edited RTL gives the same
+netlist, byte for byte (`runs/size-by-unit.rst`). The outline of the freeze,
+276.588 x 184.410 um, comes from `flow/outline.mk` and is a goal of the locked
+limits.
+
+## Hand-off
+
+`make views` writes the hand-off views of the signed-off layout into
+`build/views` (it runs `make layout` first), and `make signoff` runs it before
+the sign-off command. The LEF abstract and the timing models are also
+committed, and sign-off's rebuilt check holds them equal to the built ones;
+`make views-update` copies new ones over. `doc/integration.rst` gives the
+outline, pins, band, supply, clocks, resets, scan and the models' limits.
+
+| view | file | note |
+|---|---|---|
+| layout | `build/views/dbf.gds` | M1 to M7, nothing on M8, M9 or their vias |
+| abstract | `views/dbf.lef` | CLASS BLOCK at the die size; supply pins on M7 at the north and south edges; M1 to M7 obstructed, the M7 band as a rectangle of its own |
+| timing models | `views/dbf_SS.lib`, `views/dbf_TT.lib`, `views/dbf_FF.lib` | functional mode, one corner per session, sign-off's extraction, no driving cell; nominal arcs, the chip applies its own derates |
+| netlist | `build/views/dbf.v` | sign-off's export of the layout |
+| parasitics | `build/views/dbf_SS.spef`, `dbf_TT.spef`, `dbf_FF.spef` | sign-off's extraction (one set of RC rules serves all three) |
+| constraints | `build/views/dbf_func.sdc`, `dbf_shift.sdc` | written by the timer, self-contained, each exception with its reason |
+| scripts | `Makefile`, `flow/`, `constraints/`, `signoff/` | the build from a clean checkout |
+
+`make views-checks` (part of the own checks) compares the abstract with the
+database (every pin shape, the size, supply pins, the band obstruction and
+nothing above M7) and the models with the flat block, port by port at SS, TT
+and FF, within 15 ps plus 5% of the block's own delay on the path. Both pass on
+the views of ECO round four. The models read the inputs' setup up to 28.6 ps
+and hold up to 38.2 ps high at SS, because their arcs carry no derates, and
+the reset pins are not compared (`doc/integration.rst`, The timing model).
+
+## Open items
+
+These are listed misses outside sign-off, with the causes that
+`runs/hold-clock-analysis.rst` found on the signed-off database. Each remedy
+is a proposal and needs a new layout.
+
+- Tree, hold and repair cells: 11,287 against DR-11's 9,000. Of the 10,243
+  hold buffers, 6,654 serve scan inputs, 1,469 functional D pins and 2,119
+  memory inputs, and nearly all were called for at FF. Skew explains most:
+  2,362 of the 2,434 endpoints that fail before repair would pass with no
+  skew, mostly paths from the gated clock branches into the ungated tree, and
+  the 8 ps margin explains 719 buffers. Proposal: stitch the scan chains by
+  clock gate and then by place, and by leaf after the tree. The 2,125 chain
+  hops that change clock branch call for 5,861 buffers, and as same-branch
+  hops they would need about 400, which would bring the count to about 5,900.
+- clk_core spread at SS: 110.9 ps between flops (323.0 to 433.9 ps), against
+  67.0 ps in the earlier rebuild. The late end is the 120 flops on the leaves
+  of the feed that also carries a memory clock buffer's wire up its channel,
+  and the early end the gated branches. The leaf siblings set neither end.
+  Proposal: give each memory clock buffer its own tap one level higher, which
+  should take the spread to about 75 ps.
+- Worst setup path at SS (+19.9 ps): the write crossbar's rotation select
+  `base`, read from the `horizontal_wait` FIFO through a 3:1 mux, fans out to
+  about 1,236 select inputs per bit across the seven memories. Proposal:
+  register it one cycle early as one-hot selects per memory (49 flops, about
+  140 um2, same latency). The `memory_wdata` endpoints would go from +19.9 to
+  +63.0 ps and the block to +31.0 ps.
+- Placed cells: about twice the requirement's estimate of 50,000. The planned
+  size is corrected to about 100,000 cells after synthesis and 110,000 placed
+  (`runs/size-by-unit.rst`). No function is to be cut to meet the estimate.
+- Timing models: their arcs are nominal, because `write_timing_model` leaves
+  the derates out, so at SS they give the inputs up to 28.6 ps of setup and
+  38.2 ps of hold more than the flat block, and the reset pins 333 ps more.
+  Every clock arc starts from an ideal edge. The integration notes give the
+  chip the margins to apply. Proposal: write the models with the driver's
+  slew on the clock ports (`set_input_transition`), which should remove most
+  of the fixed part of the difference.
+- The eight surviving mutants were each traced to a change that alters no
+  output. Sign-off's own proof gave up on them in its time limit, so they
+  count as survivors.
 
 ## Build and test
 
@@ -117,27 +152,28 @@ The full build and sign-off:
     make signoff NUM_CORES=8
 
 It runs the flow from synthesis to the base GDS and then the four ECO rounds
-(`make layout`), then `signoff run
+(`make layout`), writes the hand-off views (`make views`), runs `signoff run
 signoff/dbf.toml --record`, which writes the figures to `runs/signoff.csv`,
 and then the project's own checks of what the sign-off command does not
 measure (`make own-checks`): the four-state reset check on the RTL and on the
 final netlist (DR-4), a scan flush of all 16 chains in the final netlist, no
 block shape on M7 inside the band, no shape on M8, M9 or their vias in the
-GDS, the SLVT share, utilization and chain lengths traced in the netlist, and
+GDS, the SLVT share, utilization and chain lengths traced in the netlist,
 insertion delay, skew and clock-pin slew of both clocks in both modes at SS, TT
-and FF. The own checks run whatever the verdict, and the target fails if the
-sign-off command or any own check failed. `make selftests` runs each own check
-on a broken input, where it must fail.
+and FF, and the abstract and the timing models against the layout. The own
+checks run whatever the verdict, and the target fails if the sign-off command
+or any own check failed. `make selftests` runs each own check on a broken
+input, where it must fail. The release is judged by `signoff run
+signoff/dbf.toml --release` after it.
 
-`make signoff` was last run as one make run from a clean checkout of commit
-2bb9a73, at eight threads with nothing else on the machine
-(`runs/one-run-rebuild.rst`): 4 hours 11 minutes, exit status 0. The flow
-took 89 minutes to the base GDS (synthesis 3, floorplan 2, placement 11,
-clock tree 3, global routing and repair 28, detailed routing 36, fill, final
-report and GDS 6), ECO round one 40 (its routing needs two attempts), rounds
-two to four 27 to 29 each, sign-off 24 and the own checks 13. Detailed
-routing of the base needs about 21 GB of memory (21.2 GB peak over the run),
-and each ECO routing attempt about 20 GB.
+`make signoff` last ran for release 1.0 at eight threads
+(`runs/release-1.0.rst`): the layout took 3 hours 57 minutes with other jobs
+on the machine (synthesis 4, floorplan 2, placement 14, clock tree 4, global
+routing and repair 40, detailed routing 38, fill, report and GDS 7, ECO round
+one 43 with its two routing attempts, rounds two to four 27 to 30 each), then
+the views 7, sign-off 21 and the own checks 16. On a quiet machine the one
+make run of `runs/one-run-rebuild.rst` took 4 hours 11 minutes without the
+views. Detailed routing needs about 21 GB of memory.
 
 Other targets: `make cases` regenerates the bench inputs and expected outputs in
 `tests/cases/` from the reference model, `make place` runs the flow through
@@ -146,4 +182,5 @@ later stages one at a time. Each stage keeps its database in
 `build/flow/results/asap7/dbf/base`. `make -C flow eco` runs the four ECO
 rounds on the routed database into `build/flow/results/asap7/dbf/eco`, `eco2`,
 `eco3` and `eco4`, and `signoff run signoff/dbf.toml -D variant=NAME` judges
-any of those layouts or the base.
+any of those layouts or the base. `make -C flow layout-picture` draws the
+layout picture above from the round-four database.
