@@ -393,6 +393,16 @@ word as it was, for every other buffer that an event line read. Note that the
 rule counts cycles, not slots, so a stall after the next slot does not delay
 the write.
 
+The write crossbar puts row r of the finished window into memory
+(r + base) mod 7, where base is the rotation of the window. Each memory has
+seven one-hot select bits that pick its row, and they are registered in the
+cycle before the write from the head of the queue in front of the horizontal
+filter. The head is already the entry to be written then, because the queue's
+read pointer moves only at a write. An assertion in the line store compares
+the registered selects with the decode of the entry's base at every write. A
+select decoded in the write cycle itself fanned out to about 1,240 inputs
+behind the queue's read multiplexer, which was the block's worst setup path.
+
 This keeps everything the schedule rests on (findings DR-2 and DR-3 of the
 Dapitan-DBF design review):
 
@@ -1295,9 +1305,13 @@ Status
 The RTL was frozen with the RTL of commit 8c99a00, after the first pass to
 GDS and sign-off called for no RTL change. The outline above is the flow's
 from then on. Later RTL changes need a reason from a report, a review or a
-failing test, given in their commit. One has followed: elaboration stops for
+failing test, given in their commit. Two have followed. Elaboration stops for
 LANES other than 4 and 8 (commit e8a4452), found when the planned size was
-measured, and the synthesized netlist at LANES = 4 is the same as before.
+measured, and the synthesized netlist at LANES = 4 is the same as before. The
+write crossbar's selects are registered a cycle ahead (Slots and writes),
+because the analysis of the hold buffers, clock spread and worst setup path of
+the signed-off layout found the select's broadcast on the worst setup path.
+The port behaviour and the latency are unchanged.
 
 The implementation figures (synthesized cell and flop counts by class, the
 outline, timing at both corners, IR drop, and the throughput and latency

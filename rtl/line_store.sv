@@ -147,6 +147,21 @@ module line_store #(
     return result;
   endfunction
 
+  // One-hot row of each memory word, from rotate_up of the row numbers
+  function automatic logic [6:0][6:0] rotate_up_select(input logic [2:0] amount);
+    logic [6:0][87:0] marks;
+    logic [6:0][87:0] moved;
+    logic [6:0][6:0]  select;
+    for (int r = 0; r < 7; r++) begin
+      marks[r] = 88'(1) << r;
+    end
+    moved = rotate_up(marks, amount);
+    for (int j = 0; j < 7; j++) begin
+      select[j] = moved[j][6:0];
+    end
+    return select;
+  endfunction
+
   // Slot phase
   logic phase;
 
@@ -426,13 +441,19 @@ module line_store #(
   logic [79:0] write_pixels [LINES];
   logic [7:0]  write_flags [LINES];
   logic [6:0][87:0] write_rows;
+  logic [6:0][6:0]  write_select;
   logic [6:0][87:0] write_rotated;
 
   always_comb begin
     for (int r = 0; r < LINES; r++) begin
       write_rows[r] = {write_flags[r], write_pixels[r]};
     end
-    write_rotated = rotate_up(write_rows, write_base);
+    for (int j = 0; j < LINES; j++) begin
+      write_rotated[j] = '0;
+      for (int r = 0; r < LINES; r++) begin
+        write_rotated[j] |= write_rows[r] & {88{write_select[j][r]}};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -760,6 +781,16 @@ module line_store #(
 
   assign horizontal_done = horizontal_wait[horizontal_wait_read];
 
+  // Write selects, loaded one cycle ahead. The read pointer moves only at a write, so the head
+  // of the FIFO is already the entry to be written. The flops are kept apart because each memory
+  // has the same seven decoded bits in another order, and merged flops would fan out to all seven.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (process_stage[HORIZONTAL_DONE - 1]) begin
+      write_select <= rotate_up_select(horizontal_done.base);
+    end
+  end
+
   // Final words, written in the next cycle. Row 7 goes to the oldest buffer.
   always_comb begin
     write_now = process_stage[HORIZONTAL_DONE];
@@ -851,6 +882,9 @@ module line_store #(
       assert (!(process_stage[HORIZONTAL_DONE] && !horizontal_out_valid
                 && horizontal_done.event_line))
         else $error("line_store: horizontal filter result missing");
+      assert (!(write_now && (write_select != rotate_up_select(write_base))))
+        else $error("line_store: write selects %h do not match base %0d", write_select,
+                    write_base);
     end
   end
 
