@@ -6,7 +6,8 @@ PYTHON ?= python3
 
 VARIANT ?= eco4
 NETLIST ?= build/flow/results/asap7/dbf/$(VARIANT)/6_final.v
-CHAINS ?= build/flow/results/asap7/dbf/base/scan_chains.txt
+# Chain list after the clock tree, where the flow reorders the chains by leaf clock buffer
+CHAINS ?= build/flow/results/asap7/dbf/base/scan_chains_cts.txt
 
 # Stitched netlist of the clock tree stage, for trials before the final netlist exists
 CTS_ODB ?= build/flow/results/asap7/dbf/base/4_cts.odb

@@ -6,6 +6,7 @@ VIEW_CHECKS_OUT ?= $(VIEW_CHECKS_ROOT)/build/checks-views
 VIEW_CHECKS_INPUT ?= build/views
 VIEW_CHECKS_DB ?= build/flow/results/asap7/dbf/eco4/6_final.odb
 VIEW_CHECKS_LEF ?= $(VIEW_CHECKS_INPUT)/dbf.lef
+VIEW_CHECKS_CHAINS ?= build/flow/results/asap7/dbf/base/scan_chains_cts.txt
 VIEW_CHECKS_THREADS ?= 2
 # A session that runs longer than this is stopped and its corner fails.
 VIEW_CHECKS_TIMEOUT ?= 900
@@ -24,11 +25,12 @@ views-lib: export MODEL_LIBS_FF = $(VIEW_CHECKS_LIBS_FF)
 VIEW_LIB_DIR = $(VIEW_CHECKS_OUT)/lib
 VIEW_SELFTEST_DIR = $(VIEW_CHECKS_OUT)/selftest
 
-.PHONY: views-checks views-selftests views-lef views-lib views-lef-selftest views-lib-selftest
+.PHONY: views-checks views-selftests views-lef views-lib views-lef-selftest views-lib-selftest \
+  views-chains-selftest
 
 views-checks: views-lef views-lib
 
-views-selftests: views-lef-selftest views-lib-selftest
+views-selftests: views-lef-selftest views-lib-selftest views-chains-selftest
 
 $(VIEW_CHECKS_OUT) $(VIEW_LIB_DIR) $(VIEW_SELFTEST_DIR):
 	mkdir -p $@
@@ -91,3 +93,22 @@ views-lib-selftest: | $(VIEW_SELFTEST_DIR)
 	grep -q '^views_lib: FAIL SS cur_tvalid setup: constrained in the flat block only' $(VIEW_SELFTEST_DIR)/views_lib.log
 	! grep -q '^views_lib: PASS' $(VIEW_SELFTEST_DIR)/views_lib.log
 	@echo "views-lib-selftest: the broken model FAILs as it should"
+
+# The chain list with flops 100 and 101 of chain 2 exchanged, against which the chain view must not
+# be written
+views-chains-selftest: | $(VIEW_SELFTEST_DIR)
+	rm -f $(VIEW_SELFTEST_DIR)/chains_swapped.txt $(VIEW_SELFTEST_DIR)/dbf_scan_chains.txt
+	awk '$$1 == "chain" { chain = $$2; flop = 0; print; next } \
+	  chain == 2 && flop == 100 { held = $$0; flop++; next } \
+	  { print; if (chain == 2 && flop == 101) print held; flop++ }' \
+	  $(VIEW_CHECKS_CHAINS) > $(VIEW_SELFTEST_DIR)/chains_swapped.txt
+	@if cmp -s $(VIEW_CHECKS_CHAINS) $(VIEW_SELFTEST_DIR)/chains_swapped.txt; then \
+	  echo "views-chains-selftest: FAIL the swap did not apply"; exit 1; fi
+	cd $(VIEW_CHECKS_ROOT) && VIEWS_DB=$(VIEW_CHECKS_DB) VIEWS_CHAINS=$(VIEW_SELFTEST_DIR)/chains_swapped.txt \
+	  VIEWS_OUT=$(VIEW_SELFTEST_DIR)/dbf_scan_chains.txt $(VIEW_CHECKS_OPENROAD) flow/views_chains.tcl \
+	  > $(VIEW_SELFTEST_DIR)/views_chains.log 2>&1 || true
+	grep '^views_chains: \(wrote\|FAIL\)' $(VIEW_SELFTEST_DIR)/views_chains.log
+	grep -q '^views_chains: FAIL chain 2 flop 100 is ' $(VIEW_SELFTEST_DIR)/views_chains.log
+	! grep -q '^views_chains: wrote' $(VIEW_SELFTEST_DIR)/views_chains.log
+	test ! -e $(VIEW_SELFTEST_DIR)/dbf_scan_chains.txt
+	@echo "views-chains-selftest: the swapped chain list FAILs as it should"

@@ -315,13 +315,21 @@ um, from 8.748 and 9.756 um for chain 0 to 266.892 and 267.900 um for chain
 pins.
 
 The chain order is not the order of the RTL, of the instance names or of the
-units. The flow splits the ``clk_core`` flops from west to east into 15 equal
-shares after global placement and walks each share in four columns
-(``flow/scan_stitch.tcl``). The order therefore changes whenever placement
-changes, and the chip's test patterns must take it from the chain list of the
-delivered database, ``build/flow/results/asap7/dbf/base/scan_chains.txt``. The
-ECO rounds did not restitch. All 16 chains flush in the final netlist
-(``checks/scan_flush.py``, PASS on ``eco4/6_final.v``).
+units. After global placement the flow splits the ``clk_core`` flops from west
+to east into 15 equal shares and walks each share one clock branch after the
+other (the ungated tree, then the flops behind each clock gate), so that a
+chain changes clock branch at most four times (``flow/scan_stitch.tcl``).
+After the clock tree is built, the flops of each branch part are put in the
+order of their leaf clock buffers, so that neighbours in a chain share a leaf
+wherever they can (``flow/scan_reorder.tcl``). Both steps keep the hops that
+need hold buffers few. The order therefore changes whenever placement or the
+tree changes, and the chip's test patterns must take it from the chain list
+that ``make views`` writes, ``build/views/dbf_scan_chains.txt``. It gives each
+chain from ``scan_in[i]`` to ``scan_out[i]`` with every flop's instance name in
+shift order and the polarity at ``scan_out``. The generator
+(``flow/views_chains.tcl``) traces it from the final database and fails if it
+differs from the order the flow wrote after the tree. The ECO rounds do not
+restitch. All 16 chains flush in the final netlist (``checks/scan_flush.py``).
 
 
 The timing model

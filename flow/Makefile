@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: platform synth floorplan place place-full cts grt route final eco check check-targets ir snapshot cells clean
+.PHONY: platform synth floorplan place place-full cts tree-hold grt route final eco check check-targets ir snapshot cells clean
 
 # Reduced stack
 platform: $(PLATFORM)/.built
@@ -81,10 +81,10 @@ $(RESULTS)/3_place.odb: FORCE place
 	$(ORFS) place
 FORCE:
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW)/route.mk $(FLOW)/cts_memories.tcl $(FLOW)/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW)/route.mk $(FLOW)/cts_memories.tcl $(FLOW)/post_cts.tcl $(FLOW)/clock_balance.tcl $(FLOW)/scan_reorder.tcl
 	$(ROUTE) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(FLOW)/route_global.tcl $(FLOW)/route_layers.tcl $(FLOW)/route_report.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(FLOW)/route_global.tcl $(FLOW)/route_layers.tcl $(FLOW)/route_report.tcl $(FLOW)/clock_balance.tcl
 	$(ROUTE) run RUN_SCRIPT=$(FLOW)/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
@@ -152,6 +152,13 @@ $(eval $(call eco_round,eco2,eco,30,$(ECO_SAME_FOOTPRINT),))
 $(eval $(call eco_round,eco3,eco2,30,$(ECO_SAME_FOOTPRINT),ECO_FOOTPRINT_DIFF=1 MATCH_CELL_FOOTPRINT=1))
 $(eval $(call eco_round,eco4,eco3,30,,ECO_FOOTPRINT_DIFF=1 ECO_TARGETED=1))
 
+# Hold endpoints of the tree before repair, both modes at the fast corner
+tree-hold:
+	for mode in func shift; do \
+	  TREE_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(FLOW)/tree_hold.tcl RUN_LOG_NAME_STEM=tree_hold_$$mode || exit 1; \
+	done
+	grep -h '^tree_hold:' $(LOGS)/tree_hold_func.log $(LOGS)/tree_hold_shift.log
+
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
@@ -211,3 +218,16 @@ cells:
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/*.inputs $(WORK)/outline.mk
+
+# Static IR drop of a routed database at sign-off's instance power, fed at the supply pins of both
+# edges and of the south edge alone (the case of two blocks abutted at their north edges).
+# Relative paths are taken from the project's root.
+IR_DB ?= $(WORK)/results/asap7/dbf/eco4/6_final.odb
+IR_POWER ?= $(PROJECT)/build/signoff/dbf/power/instances.tsv
+IR_OUT ?= $(REPORTS)/ir_feed
+.PHONY: ir-feed
+ir-feed:
+	IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_FEED=both IR_OUT=$(IR_OUT) $(ORFS) LOG_DIR=$(REPORTS) run \
+	  RUN_SCRIPT=$(FLOW)/ir_feed.tcl RUN_LOG_NAME_STEM=ir_feed_both
+	IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_FEED=south IR_OUT=$(IR_OUT) $(ORFS) LOG_DIR=$(REPORTS) run \
+	  RUN_SCRIPT=$(FLOW)/ir_feed.tcl RUN_LOG_NAME_STEM=ir_feed_south

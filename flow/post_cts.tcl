@@ -34,11 +34,12 @@ proc centre {box} {
 }
 
 # Memory clock pins on the register tree
-# Each memory gets a sibling of the leaf buffer nearest its clock pin, fed from the same net, so
-# that it is clocked like the registers of that leaf. The sibling stands at the clock pin, at the
-# top of the macro's channel, and the long wire up the channel is on its input. (Beside the leaf
-# buffer, it drove that wire into the pin's 25 fF, and the pin saw 95 ps of slew at typical,
-# against 60 ps.)
+# Each memory is clocked like the registers of the leaf buffer nearest its clock pin, through two
+# buffers of its own: a tap beside that leaf's driver, fed from the driver's input, and a buffer at
+# the clock pin at the top of the macro's channel. The long wire up the channel hangs on the tap
+# alone. (Fed beside the leaf, it delayed the leaf's siblings on that feed by up to 38 ps at the
+# slow corner, and driven into the pin's 25 fF from the leaf's side it gave 95 ps of slew at
+# typical, against 60 ps.)
 global memory_clocks
 set count 0
 foreach entry $memory_clocks {
@@ -60,17 +61,31 @@ foreach entry $memory_clocks {
       set best $distance
     }
   }
-  set feed [[$nearest findITerm A] getNet]
+  set feed_driver [[[$nearest findITerm A] getNet] getFirstOutput]
+  if {$feed_driver eq "NULL" || ![is_clock_buffer [$feed_driver getInst]]} {
+    error "post_cts: the feed of [$nearest getName] has no clock buffer driving it"
+  }
+  set upper [$feed_driver getInst]
+
+  set tap [odb::dbInst_create $block [$upper getMaster] memory_tap_$count]
+  $tap setLocation {*}[$upper getLocation]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block memory_feed_$count]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [[$upper findITerm A] getNet]
+  [$tap findITerm Y] connect $tap_net
+
   set buffer [odb::dbInst_create $block [$nearest getMaster] memory_clkbuf_$count]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block memory_clk_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "post_cts: %s on %s, fed beside %s, %.1f um from its clock pin" $name [$net getName] \
-    [$nearest getName] [expr {double($best) / $dbu}]]
+  lassign [centre [$tap getBBox]] tap_x tap_y
+  puts [format "post_cts: %s on %s, tapped beside %s above %s, %.1f um from its clock pin" $name [$net getName] \
+    [$upper getName] [$nearest getName] [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]]
   incr count
 }
 
@@ -121,6 +136,9 @@ foreach net [$block getNets] {
 puts "post_cts: leaf siblings $siblings"
 global_connect
 
+# Scan chains reordered by leaf clock buffer, before the constraints and timing repair
+source $::env(ROUTE_DIR)/scan_reorder.tcl
+
 # Constraints from the built tree
 # The port budgets count from the mean arrival at the registers, so the SDC is read again
 # once the tree is built.
@@ -142,7 +160,7 @@ proc report_slack {label} {
 proc count_cells {label} {
   set counts {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(clkbuf|clkload|clone|memory_clkbuf|leaf_clkbuf|hold|rebuffer|split|wire|gain|place|sizeup|rsz)} \
+    if {[regexp {^(clkbuf|clkload|clone|memory_clkbuf|memory_tap|gate_delay|leaf_clkbuf|hold|rebuffer|split|wire|gain|place|sizeup|rsz)} \
       [$inst getName] -> prefix]} {
       dict incr counts $prefix
     }
@@ -180,11 +198,28 @@ proc report_tree {} {
   }
 }
 
+# Gated branches balanced against the ungated tree
+# The clock gates are sinks of a small tree of their own, and the tree builder balances their
+# branches against the ungated register tree on its placement estimate. Routed, the ungated tree
+# came 27 to 50 ps late. Delay buffers in front of each gate's clock pin move its branch to the
+# ungated registers' mean at the slow corner; here on placement parasitics, and again at global
+# route on the routes (route_global.tcl).
+source $::env(ROUTE_DIR)/clock_balance.tcl
+balance_gates tree {} {global_connect; estimate_parasitics -placement}
+raise_memory_taps tree {} {global_connect; estimate_parasitics -placement}
+report_hold_endpoints "tree, before repair"
+
 report_tree
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_slack "tree"
 count_cells "tree"
+
+# The tree before repair, for the hold count of flow/tree_hold.tcl; a trial of the tree stops here.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  exit
+}
 
 # Timing repair
 # Setup first, then hold, so that the hold cells can be counted. The HB delay cells are freed

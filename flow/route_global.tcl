@@ -33,6 +33,28 @@ if {$overflow > 0} {
   error "route_global: $overflow congested gcells remain, see $congestion_report"
 }
 
+# Gated branches balanced on the routes
+# On placement parasitics the gated branches match the ungated tree within 12 ps, but the routes
+# add 52 ps to the ungated tree's long nets against 12 to 24 ps to the gated branches at the slow
+# corner, so the gates' delay chains are sized again here.
+source $::env(ROUTE_DIR)/clock_balance.tcl
+file delete $::env(REPORTS_DIR)/congestion_balance.rpt
+report_hold_endpoints "global route, before balancing"
+# Each round that changes a chain is routed again in full. The chains are edited in the database
+# directly, which leaves their nets marked stale in the parasitics estimator, and only a placement
+# estimate clears them: without it repair_design stopped on EST-0104 (inconsistent parasitics
+# state), after an incremental route and after a full one alike.
+balance_gates "global route" {} \
+  "detailed_placement; global_connect; global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt $::env(GLOBAL_ROUTE_ARGS); estimate_parasitics -placement; estimate_parasitics -global_routing"
+raise_memory_taps "global route" {} \
+  "detailed_placement; global_connect; global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt $::env(GLOBAL_ROUTE_ARGS); estimate_parasitics -placement; estimate_parasitics -global_routing"
+report_hold_endpoints "global route, before repair"
+set overflow [overflow_count $::env(REPORTS_DIR)/congestion_balance.rpt]
+if {$overflow > 0} {
+  write_db $::env(RESULTS_DIR)/5_1_grt-overflow.odb
+  error "route_global: $overflow congested gcells remain after balancing"
+}
+
 # Repair at global-route parasitics
 # Slew and capacitance first, then setup and hold at both corners. Each round is legalized and
 # the moved nets are routed again.

@@ -7,12 +7,14 @@ VIEWS_DIR := build/views
 VIEWS_VARIANT ?= eco4
 VIEWS_RESULTS := build/flow/results/asap7/dbf/$(VIEWS_VARIANT)
 VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
+# Chain list that the flow wrote after the clock tree; the ECO rounds do not restitch.
+VIEWS_CHAINS ?= build/flow/results/asap7/dbf/base/scan_chains_cts.txt
 # Sign-off's own export and extraction of the layout, into a folder of their own
 VIEWS_SIGNOFF := build/views-signoff
 VIEWS_OPENROAD = openroad -exit -no_init -threads 2
 VIEWS_CORNERS := SS TT FF
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,dbf.gds dbf.lef dbf.v dbf_func.sdc dbf_shift.sdc \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,dbf.gds dbf.lef dbf.v dbf_func.sdc dbf_shift.sdc dbf_scan_chains.txt \
   $(foreach corner,$(VIEWS_CORNERS),dbf_$(corner).lib dbf_$(corner).spef))
 
 .PHONY: view-files views-update
@@ -43,6 +45,14 @@ $(VIEWS_DIR)/dbf.lef: $(VIEWS_DB) flow/views_lef.tcl
 	cd $(VIEWS_ROOT) && VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$@ $(VIEWS_OPENROAD) flow/views_lef.tcl \
 	  > $(VIEWS_DIR)/dbf_lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/dbf_lef.log; rm -f $@; exit 1; }
 	tail -1 $(VIEWS_DIR)/dbf_lef.log
+
+# Chains traced in the database, which must agree with the flow's list flop by flop
+$(VIEWS_DIR)/dbf_scan_chains.txt: $(VIEWS_DB) $(VIEWS_CHAINS) flow/views_chains.tcl
+	mkdir -p $(@D)
+	cd $(VIEWS_ROOT) && VIEWS_DB=$(VIEWS_DB) VIEWS_CHAINS=$(VIEWS_CHAINS) VIEWS_OUT=$@ $(VIEWS_OPENROAD) \
+	  flow/views_chains.tcl > $(VIEWS_DIR)/dbf_scan_chains.log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/dbf_scan_chains.log; rm -f $@; exit 1; }
+	tail -1 $(VIEWS_DIR)/dbf_scan_chains.log
 
 # Each corner in a session of its own: with several loaded, the fast view would get the slow
 # corner's clock-to-output.

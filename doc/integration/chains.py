@@ -35,7 +35,7 @@ def matches(pattern, observed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chains", default="build/flow/results/asap7/dbf/base/scan_chains.txt")
+    parser.add_argument("--chains", default="build/flow/results/asap7/dbf/base/scan_chains_cts.txt")
     parser.add_argument("--work", default="build/checks-verify/scan_flush",
                         help="folder with pattern.txt and capture.txt of a scan_flush run")
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
