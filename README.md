@@ -10,10 +10,10 @@ seven 256x128 line buffers and one 128x64 statistics memory.
 
 <img src="runs/signed-off-layout.png" width="480" alt="signed-off dbf layout: seven line buffers in a row along the north edge with the statistics memory in the north-west corner, placed logic shaded by density below them, and M7 supply straps over the west and east thirds with the middle-third band free of M7">
 
-Figures in the table come from ECO round four, the layout that is signed
-off (`runs/eco-rebuild.rst`), which the release run of commit 994fcb4 built
-again with the same database (`runs/release-1.0.rst`), unless a row says
-otherwise.
+Figures in the table are those of release 1.0: ECO round four, the layout
+that is signed off (`runs/eco-rebuild.rst`), which the release run of commit
+994fcb4 built again with the same database (`runs/release-1.0.rst`), unless a
+row says otherwise. Main has moved on since (Status).
 The memories have only a typical timing view, derated by 10%, so every figure
 that involves them is an estimate.
 
@@ -42,24 +42,42 @@ that involves them is an estimate.
 
 ## Status
 
-Release 1.0 is commit 994fcb4 (`runs/release-1.0.rst`). A clean clone with
-an empty build folder was built with `make layout NUM_CORES=8` and then, at
-994fcb4, `make signoff NUM_CORES=8`: the layout, the views, **SIGNOFF PASS**
-(29 checks pass, the rest do not apply, `signoff/pending` is empty) and every
-own check passing. `signoff run signoff/dbf.toml --release` then ended
-**SIGNOFF PASS** as well (30 checks pass, four do not apply). The layout started at commit a9ef1ab, whose flow inputs are
-those of 994fcb4, and the clone was moved to 994fcb4 before `make signoff`,
-which found every flow stage up to date. The round-four database has the same
-MD5 sum as the one signed off before, so the figures in the table stand for
-the release. The block was also signed off with the outline goal and the
-views on the earlier build of commit 2bb9a73 (`runs/hand-off-views.rst`).
+Release 1.0, built from commit 994fcb4, is the signed-off release
+(`runs/release-1.0.rst`), and every figure in the table above is its own. A
+clean clone with an empty build folder was built with `make layout
+NUM_CORES=8` and then, at 994fcb4, `make signoff NUM_CORES=8`: the layout, the
+views, **SIGNOFF PASS** (29 checks pass, the rest do not apply,
+`signoff/pending` is empty) and every own check passing. `signoff run
+signoff/dbf.toml --release` then ended **SIGNOFF PASS** as well (30 checks
+pass, four do not apply). The layout started at commit a9ef1ab, whose flow
+inputs are those of 994fcb4, and the clone was moved to 994fcb4 before `make
+signoff`, which found every flow stage up to date.
 
-The RTL of commit 8c99a00 is frozen. One change has followed, for a finding of
-the size review: elaboration stops with a message for any LANES other than 4
-or 8 (commit e8a4452). The flow's synthesis of the edited RTL gives the same
-netlist, byte for byte (`runs/size-by-unit.rst`). The outline of the freeze,
-276.588 x 184.410 um, comes from `flow/outline.mk` and is a goal of the locked
-limits.
+Release 1.1 is in progress on main and is not signed off. Main adds the write
+crossbar's selects registered a cycle early (commit f0cc175, a change after
+the RTL freeze for the worst setup path that `runs/hold-clock-analysis.rst`
+found) and, in the flow (commit 4e94479), scan chains stitched by clock branch
+and reordered by leaf after the tree, a clock tap of its own for each memory,
+and delay chains that balance the clock gates' branches against the ungated
+tree at the tree and again at global route. A development build of main was
+judged at the tree and global route (`runs/tree-and-scan.rst`): hold endpoints
+failing before the tree's repair at FF fell from 2,431 to 597 (func and shift
+alike), the tree's repair inserted 1,746 hold buffers instead of 5,582, and
+after global route the database holds 2,389 hold buffers instead of 9,899,
+with +20.3 ps of setup and +8.0 ps of hold slack on global-route parasitics.
+The clock check on the tree reads a clk_core spread of 56.5 ps at SS and
+42.0 ps of clock-pin slew at TT, on placement parasitics. Main has not yet
+been routed to GDS and signed off, and the committed views under `views/` are
+still those of release 1.0, so sign-off's rebuilt check holds them against
+1.0's layout only. The next step is `make signoff` from a clean checkout of
+main, then `signoff run signoff/dbf.toml --release`.
+
+The RTL of commit 8c99a00 is frozen. Two changes have followed, each with its
+reason in the commit: elaboration stops with a message for any LANES other
+than 4 or 8 (commit e8a4452, same netlist), and the write selects above
+(commit f0cc175: the bench's 13 runs, coverage and mutants as before, 98,672
+cells after synthesis instead of 99,839). The outline of the freeze, 276.588 x
+184.410 um, comes from `flow/outline.mk` and is a goal of the locked limits.
 
 ## Hand-off
 
@@ -91,30 +109,31 @@ the reset pins are not compared (`doc/integration.rst`, The timing model).
 ## Open items
 
 These are listed misses outside sign-off, with the causes that
-`runs/hold-clock-analysis.rst` found on the signed-off database. Each remedy
-is a proposal and needs a new layout.
+`runs/hold-clock-analysis.rst` found on the signed-off database of release
+1.0. The remedies for the first three are on main and have been judged at the
+tree and global route only (`runs/tree-and-scan.rst`); their figures at
+sign-off wait for the build of release 1.1.
 
-- Tree, hold and repair cells: 11,287 against DR-11's 9,000. Of the 10,243
-  hold buffers, 6,654 serve scan inputs, 1,469 functional D pins and 2,119
-  memory inputs, and nearly all were called for at FF. Skew explains most:
-  2,362 of the 2,434 endpoints that fail before repair would pass with no
-  skew, mostly paths from the gated clock branches into the ungated tree, and
-  the 8 ps margin explains 719 buffers. Proposal: stitch the scan chains by
-  clock gate and then by place, and by leaf after the tree. The 2,125 chain
-  hops that change clock branch call for 5,861 buffers, and as same-branch
-  hops they would need about 400, which would bring the count to about 5,900.
-- clk_core spread at SS: 110.9 ps between flops (323.0 to 433.9 ps), against
-  67.0 ps in the earlier rebuild. The late end is the 120 flops on the leaves
-  of the feed that also carries a memory clock buffer's wire up its channel,
-  and the early end the gated branches. The leaf siblings set neither end.
-  Proposal: give each memory clock buffer its own tap one level higher, which
-  should take the spread to about 75 ps.
-- Worst setup path at SS (+19.9 ps): the write crossbar's rotation select
-  `base`, read from the `horizontal_wait` FIFO through a 3:1 mux, fans out to
-  about 1,236 select inputs per bit across the seven memories. Proposal:
-  register it one cycle early as one-hot selects per memory (49 flops, about
-  140 um2, same latency). The `memory_wdata` endpoints would go from +19.9 to
-  +63.0 ps and the block to +31.0 ps.
+- Tree, hold and repair cells: 11,287 in release 1.0 against DR-11's 9,000.
+  Of its 10,243 hold buffers, 6,654 served scan inputs, 1,469 functional D
+  pins and 2,119 memory inputs, nearly all called for at FF by skew between
+  clock branches and by the 2,125 scan hops across branches. On main the
+  chains change branch 39 times and the tree's reorder leaves 1,107 hops
+  between leaves of one branch; after global route the development build
+  holds 3,288 tree, hold and repair cells (2,389 hold buffers). The detailed
+  route and the ECO rounds are still to add theirs.
+- clk_core spread at SS: 110.9 ps between flops in release 1.0 (323.0 to
+  433.9 ps), set by the flops on the leaves of a feed that also carried a
+  memory clock buffer's channel wire, and by the gated branches. On main each
+  memory has its own tap and the gated branches are balanced on the routes;
+  the tree reads 56.5 ps at SS on placement parasitics, and the routed figure
+  at sign-off's extraction is not yet measured.
+- Worst setup path at SS in release 1.0 (+19.9 ps): the write crossbar's
+  rotation select, broadcast to about 1,236 select inputs per bit. On main
+  the selects are registered a cycle early; the gain at sign-off (estimated
+  at +63.0 ps on those endpoints and +31.0 ps for the block) is not yet
+  measured, and global route ended at +20.3 ps on its own parasitics with
+  the 20 ps repair margin.
 - Placed cells: about twice the requirement's estimate of 50,000. The planned
   size is corrected to about 100,000 cells after synthesis and 110,000 placed
   (`runs/size-by-unit.rst`). No function is to be cut to meet the estimate.
