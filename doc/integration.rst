@@ -196,9 +196,33 @@ up to these pins adds to it (Dapitan-DBF interface specification, section
 Integration notes). If the chip holds the whole path from its supply to the
 cells to the same 3% of 0.7 V (21 mV), only the shares in the last column are
 left for its straps and vias up to the pins. The figures assume that all pins
-are fed. With two instances abutted at the north edge, no chip strap reaches
-the shared edge from the side, so those pins must be fed from above or the drop
-must be analysed again for feeds at the south edge alone. Neither was done.
+are fed.
+
+Two instances abutted at the north edge, the upper one mirrored, share that
+edge, and no chip strap reaches it from the side. By symmetry no current
+crosses the shared edge, so each block is fed at its south pins alone unless
+the chip feeds the north pins from above. ``flow/ir_feed.tcl`` (``make -C flow
+ir-feed``) analyses that case with sign-off's power of each instance. On the
+development build of release 1.1 before its ECO rounds (``runs/tree-and-scan.rst``,
+77.3 mW at TT), it agrees with sign-off's ir figures to 0.1 mV with both edges
+fed, against a stated tolerance of 10%, and gives the following with the
+south pins alone.
+
+==== ========================= ================================ ===========
+rail both edges fed            south pins only                  where
+==== ========================= ================================ ===========
+VDD  19.5 mV (2.79%)           54.5 mV (7.79%)                  (134.352, 181.17) um
+VSS  18.0 mV (2.58%)           52.5 mV (7.50%)                  (88.992, 180.90) um
+==== ========================= ================================ ===========
+
+Both worst points are memory clock buffers at the north edge, the first in the
+band and the second at its west edge, where the current has to come the whole
+height of the block and then sideways on M6. Fed at the south pins alone the
+block misses the specification's 3% by more than twice. An abutted pair
+therefore needs the north pins fed from above, for example by chip M8 straps
+along the shared edge with vias onto both blocks' north M7 pins, which restores
+the figures of both edges fed. A grid that meets 3% from one edge is a change
+for a later release.
 
 
 Clocks

@@ -26,7 +26,7 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `size-by-unit`_            synthesis           n/a        n/a       n/a       n/a         n/a    13,399
 `hand-off-views`_          views, sign-off     +19.9      0         +7.9      0           0      14,265
 `release-1.0`_             release, sign-off    +19.9      0         +7.9      0           0      14,265
-`tree-and-scan`_           global route        +20.3      0         +8.0      0           n/a    13,900
+`tree-and-scan`_           base route, part    -7.6       -15.0     -3.2      0           0      13,900
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
 Area is the standard cell area without memories (10,193 um2 more). The DRC
@@ -42,8 +42,8 @@ sign-off judged it again with the outline goal and the views. Release 1.0
 was built from an empty build folder, signed off and passed the release run,
 with the same round-four database.
 The tree-and-scan record is a development build of the release 1.1 changes
-through global route, whose slack is the flow's at global-route parasitics
-and propagated clocks.
+through the base layout, before any ECO round, with the slack of a part of
+sign-off (global route read +20.3 ps and +8.0 ps on its own parasitics).
 
 .. _pdn-second-pass: pdn-second-pass.rst
 .. _scan-swap-constraints: scan-swap-constraints.rst

@@ -1,10 +1,11 @@
-Clock balance, scan order and write selects at the tree and global route
-========================================================================
+Clock balance, scan order and write selects through the base layout
+===================================================================
 
 This record follows the three remedies that the analysis of the signed-off
 layout proposed (``hold-clock-analysis.rst``) through the clock-tree and
-global-route stages of a development build. It is not a release: no detailed
-route, ECO round or sign-off run of these changes is reported here.
+global-route stages of a development build, and then through detailed
+routing to a base layout that sign-off judged in part. It is not a release:
+no ECO round ran, and the layout is not signed off.
 
 The changes
 -----------
@@ -158,6 +159,91 @@ The tree, hold and repair cells at this stage come to 3,288 with the 31
 repair buffers added after the tree, against DR-11's budget of 9,000; the
 detailed route and the ECO rounds, which added 344 hold buffers in 1.0, are
 still to come.
+
+Routed, before the ECO rounds
+-----------------------------
+
+The build then ran ``make -C flow final`` (04:56 to 06:11): detailed routing
+went from 50,895 markers after its first iteration to 0 after its ninth, and fill, the final
+report and the GDS followed. Detailed routing took 61 minutes (3,636 s) over nine
+iterations (release 1.0's base: 38). ``tree-and-scan.png`` is the layout
+picture of this base layout (``make -C flow layout-picture``). The ECO
+rounds were not run. Sign-off judged
+this base layout with ``signoff run signoff/dbf.toml -D variant=base --only
+parasitics,slack,clocks,electrical,power,ir,routing,equiv,rtl -j 8`` (23 min):
+
+===========  ======  ==========================================================
+check        result  figures
+===========  ======  ==========================================================
+equiv        PASS    final netlist against the synthesized one
+rtl          PASS    171 of 42,754 compare points on 20,000 random cycles
+routing      PASS    0 markers, 788,208 um of wire
+clocks       PASS    clock-pin slew 49.3 ps at TT; port skew 25.1 ps at SS
+power        PASS    77.30 mW at TT on the workload
+ir           PASS    19.5 mV (2.79%) VDD, 18.0 mV (2.58%) VSS, both at
+                     ``memory_clkbuf_5`` (134.352, 181.2 um)
+slack        FAIL    setup -7.6 ps at SS (2 endpoints), hold -3.2 ps at FF
+                     (2 endpoints)
+electrical   FAIL    103 slew pins over at SS, 16 ``scan_out`` ports without
+                     a buffer
+===========  ======  ==========================================================
+
+Release 1.0's base layout, before its ECO rounds, read -41.1 ps of setup,
+-16.2 ps of hold and 190 slew pins (``eco-rebuild.rst``); the ECO rounds
+repair exactly these misses and buffer ``scan_out``. The worst setup path
+now ends at ``memory_wdata[6][85]`` but starts at the slot phase: the write
+enable (``!phase`` and ``write_now``) goes through an AND2 and three BUFx5
+stages to the enable logic of 7 x 88 data flops (1.3 ns arrival). The
+selects' old path is gone from the list.
+
+``make clock-tree`` with sign-off's extraction of this layout:
+
+========  =====  =====  =====  ======  ================
+corner    min    max    mean   spread  clock-pin slew
+========  =====  =====  =====  ======  ================
+SS        344.5  430.4  381.6  86.0    56.9
+TT        249.3  329.5  282.4  80.1    49.3
+FF        195.7  272.3  226.1  76.6    46.2
+========  =====  =====  =====  ======  ================
+
+The spread at SS is 86.0 ps against the 75 ps aimed for (110.9 ps in
+release 1.0). ``runs/analysis/clock_spread.tcl`` on the same layout and
+extraction (func, SS) gives the branch means within 17 ps of each other
+(ungated 386.9, horizontal filter 384.8, classifier 372.7, vertical filter
+372.0, register bank 370.0 ps) and 98% of the flops between 340 and 410 ps.
+The ends are two sub-trees. The classifier's gated tree alone spans 344.5 to
+419.9 ps: its earliest leaves (``clkbuf_leaf_85`` to ``89`` and ``71``) and
+its latest ones, below ``clkbuf_3_7__f_u_classifier.stats_clk``, are 75 ps
+apart, which no delay in front of its gate can mend. At the late end of the
+ungated tree are the leaves of ``clkbuf_5_15__f_clk_core_regs``, the feed
+beside which five memory taps were first placed; raised one level, the taps
+hang their inputs on that feed's own input net. The memories sit at 354.8
+to 390.6 ps, inside the flops' window.
+
+Supply fed at the south edge alone
+----------------------------------
+
+``flow/ir_feed.tcl`` on the same layout with sign-off's instance power
+(``power/instances.tsv`` of the run above, 77.297 mW with the memories'
+25.7 mW): both edges fed, its worst drop equals sign-off's ir figure to
+0.1 mV on each rail, against a stated tolerance of 10% of sign-off's
+figure. With the north pins removed, as two instances abutted at the north
+edge see it:
+
+=====  ==================  ====================================  ===========
+feed   rail                worst, where                          mean
+=====  ==================  ====================================  ===========
+both   VDD                 19.5 mV (2.79%), ``memory_clkbuf_5``  8.0 mV
+both   VSS                 18.0 mV (2.58%), ``memory_clkbuf_5``  7.9 mV
+south  VDD                 54.5 mV (7.79%), ``memory_clkbuf_5``  27.8 mV
+south  VSS                 52.5 mV (7.50%), ``memory_clkbuf_3``  27.2 mV
+=====  ==================  ====================================  ===========
+
+``memory_clkbuf_5`` stands at (134.352, 181.17) um, in the band at the north
+edge, and ``memory_clkbuf_3`` at (88.992, 180.90) um, at the band's west
+edge. The south feed used 166 VDD and 164 VSS pin shapes, all at y = 0 to
+1 um. Fed from one edge, the north half's current crosses the whole height,
+and inside the band, which has no M7, it must come sideways on M6.
 
 What failed
 -----------

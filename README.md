@@ -65,11 +65,14 @@ failing before the tree's repair at FF fell from 2,431 to 597 (func and shift
 alike), the tree's repair inserted 1,746 hold buffers instead of 5,582, and
 after global route the database holds 2,389 hold buffers instead of 9,899,
 with +20.3 ps of setup and +8.0 ps of hold slack on global-route parasitics.
-The clock check on the tree reads a clk_core spread of 56.5 ps at SS and
-42.0 ps of clock-pin slew at TT, on placement parasitics. Main has not yet
-been routed to GDS and signed off, and the committed views under `views/` are
-still those of release 1.0, so sign-off's rebuilt check holds them against
-1.0's layout only. The next step is `make signoff` from a clean checkout of
+The same build, routed to its base layout without the ECO rounds, passed
+sign-off's equiv, rtl, routing, clocks, power and ir checks, and missed slack
+by 7.6 ps of setup and 3.2 ps of hold and electrical by 103 slew pins, the
+misses that the ECO rounds repair (release 1.0's base: -41.1 ps, -16.2 ps,
+190 pins). Its clk_core spread at SS is 86.0 ps with sign-off's extraction,
+against the 75 ps aimed for, and its clock-pin slew 49.3 ps at TT. Main has
+not been built through the ECO rounds or signed off, and the committed views
+under `views/` are still those of release 1.0. The next step is `make signoff` from a clean checkout of
 main, then `signoff run signoff/dbf.toml --release`.
 
 The RTL of commit 8c99a00 is frozen. Two changes have followed, each with its
@@ -110,30 +113,42 @@ the reset pins are not compared (`doc/integration.rst`, The timing model).
 
 These are listed misses outside sign-off, with the causes that
 `runs/hold-clock-analysis.rst` found on the signed-off database of release
-1.0. The remedies for the first three are on main and have been judged at the
-tree and global route only (`runs/tree-and-scan.rst`); their figures at
-sign-off wait for the build of release 1.1.
+1.0. The remedies for the first three are on main and have been judged on a
+development build through the base layout, before its ECO rounds
+(`runs/tree-and-scan.rst`); their figures at sign-off wait for the build of
+release 1.1.
 
 - Tree, hold and repair cells: 11,287 in release 1.0 against DR-11's 9,000.
   Of its 10,243 hold buffers, 6,654 served scan inputs, 1,469 functional D
   pins and 2,119 memory inputs, nearly all called for at FF by skew between
   clock branches and by the 2,125 scan hops across branches. On main the
   chains change branch 39 times and the tree's reorder leaves 1,107 hops
-  between leaves of one branch; after global route the development build
-  holds 3,288 tree, hold and repair cells (2,389 hold buffers). The detailed
-  route and the ECO rounds are still to add theirs.
-- clk_core spread at SS: 110.9 ps between flops in release 1.0 (323.0 to
-  433.9 ps), set by the flops on the leaves of a feed that also carried a
-  memory clock buffer's channel wire, and by the gated branches. On main each
-  memory has its own tap and the gated branches are balanced on the routes;
-  the tree reads 56.5 ps at SS on placement parasitics, and the routed figure
-  at sign-off's extraction is not yet measured.
-- Worst setup path at SS in release 1.0 (+19.9 ps): the write crossbar's
-  rotation select, broadcast to about 1,236 select inputs per bit. On main
-  the selects are registered a cycle early; the gain at sign-off (estimated
-  at +63.0 ps on those endpoints and +31.0 ps for the block) is not yet
-  measured, and global route ended at +20.3 ps on its own parasitics with
-  the 20 ps repair margin.
+  between leaves of one branch; the development build's base layout holds
+  3,288 tree, hold and repair cells (2,389 hold buffers). The ECO rounds are
+  still to add theirs (344 hold buffers in 1.0).
+- clk_core spread at SS: 110.9 ps in release 1.0, and 86.0 ps (344.5 to
+  430.4 ps) on the development build's base layout with sign-off's
+  extraction, against the 75 ps aimed for. The branch means now lie within
+  17 ps. The ends are the classifier's own gated tree, whose leaves span 75
+  ps, and the ungated feed whose input net also carries the raised memory
+  taps. Proposal: balance inside the classifier's tree (delay at its early
+  sub-branches), and hang the raised taps on a buffer of their own.
+- Worst setup path at SS: +19.9 ps in release 1.0, through the write
+  crossbar's rotation select. On main the selects are registered a cycle
+  early and that path is gone; the base layout's worst path (-7.6 ps before
+  the ECO rounds, which repair such misses) is the write enable, `!phase`
+  and `write_now`, broadcast to the enables of 7 x 88 data flops. Proposal:
+  register it a cycle early per memory, as the selects are.
+- Supply with two instances abutted at the north edge: fed at the south pins
+  alone, the drop is 54.5 mV (7.79%) on VDD and 52.5 mV (7.50%) on VSS on
+  the development build (both edges fed: 2.79% and 2.58%, as sign-off reads
+  it), at memory clock buffers by the north edge in and beside the band
+  (`doc/integration.rst`, Supply). Cause: the north half's current crosses
+  the whole height, and sideways on M6 inside the band. The chip must feed
+  the north pins from above (M8 straps along the shared edge with vias onto
+  both blocks' north M7 pins). Proposal for a later release: a grid that
+  meets 3% from the south edge, with wider or denser M6 and M7 straps in
+  the north half; its size is not yet estimated.
 - Placed cells: about twice the requirement's estimate of 50,000. The planned
   size is corrected to about 100,000 cells after synthesis and 110,000 placed
   (`runs/size-by-unit.rst`). No function is to be cut to meet the estimate.
