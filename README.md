@@ -99,6 +99,7 @@ outline, pins, band, supply, clocks, resets, scan and the models' limits.
 | netlist | `build/views/dbf.v` | sign-off's export of the layout |
 | parasitics | `build/views/dbf_SS.spef`, `dbf_TT.spef`, `dbf_FF.spef` | sign-off's extraction (one set of RC rules serves all three) |
 | constraints | `build/views/dbf_func.sdc`, `dbf_shift.sdc` | written by the timer, self-contained, each exception with its reason |
+| scan chains | `build/views/dbf_scan_chains.txt` | each chain from `scan_in[i]` to `scan_out[i]` with its flops' instance names in shift order and the polarity at `scan_out`, traced from the final database and compared with the flow's list; written by `make views` on main, not part of release 1.0 |
 | scripts | `Makefile`, `flow/`, `constraints/`, `signoff/` | the build from a clean checkout |
 
 `make views-checks` (part of the own checks) compares the abstract with the
