@@ -72,8 +72,11 @@ misses that the ECO rounds repair (release 1.0's base: -41.1 ps, -16.2 ps,
 190 pins). Its clk_core spread at SS is 86.0 ps with sign-off's extraction,
 against the 75 ps aimed for, and its clock-pin slew 49.3 ps at TT. Main has
 not been built through the ECO rounds or signed off, and the committed views
-under `views/` are still those of release 1.0. The next step is `make signoff` from a clean checkout of
-main, then `signoff run signoff/dbf.toml --release`.
+under `views/` are still those of release 1.0, so sign-off's rebuilt check
+will hold main's layout against them until `make views-update` is run on the
+release build and its views are committed. The next steps are the clock
+spread fixes under Open items, then `make signoff` from a clean checkout of
+main and `signoff run signoff/dbf.toml --release`.
 
 The RTL of commit 8c99a00 is frozen. Two changes have followed, each with its
 reason in the commit: elaboration stops with a message for any LANES other
