@@ -215,9 +215,11 @@ The ends are two sub-trees. The classifier's gated tree alone spans 344.5 to
 419.9 ps: its earliest leaves (``clkbuf_leaf_85`` to ``89`` and ``71``) and
 its latest ones, below ``clkbuf_3_7__f_u_classifier.stats_clk``, are 75 ps
 apart, which no delay in front of its gate can mend. At the late end of the
-ungated tree are the leaves of ``clkbuf_5_15__f_clk_core_regs``, the feed
-beside which five memory taps were first placed; raised one level, the taps
-hang their inputs on that feed's own input net. The memories sit at 354.8
+ungated tree are the leaves of ``clkbuf_5_15__f_clk_core_regs`` (430.4 ps
+at ``clkbuf_leaf_122``), below ``clkbuf_1_0_0``, ``clkbuf_2_1_0``,
+``clkbuf_3_3_0`` and ``clkbuf_4_7_0``. Six of the eight raised memory taps
+hang their inputs on the outputs of the first three of those (two each), so
+that sub-tree carries their load on every level. The memories sit at 354.8
 to 390.6 ps, inside the flops' window.
 
 Supply fed at the south edge alone

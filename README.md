@@ -134,9 +134,10 @@ release 1.1.
   430.4 ps) on the development build's base layout with sign-off's
   extraction, against the 75 ps aimed for. The branch means now lie within
   17 ps. The ends are the classifier's own gated tree, whose leaves span 75
-  ps, and the ungated feed whose input net also carries the raised memory
-  taps. Proposal: balance inside the classifier's tree (delay at its early
-  sub-branches), and hang the raised taps on a buffer of their own.
+  ps, and the ungated sub-tree on whose three upper nets six of the eight
+  raised memory taps hang. Proposal: balance inside the classifier's tree
+  (delay at its early sub-branches), and take the taps from buffers of their
+  own instead of loading the tree's nets.
 - Worst setup path at SS: +19.9 ps in release 1.0, through the write
   crossbar's rotation select. On main the selects are registered a cycle
   early and that path is gone; the base layout's worst path (-7.6 ps before
