@@ -1,6 +1,8 @@
 // Stream input with skid buffer, line counting and protocol error handling.
 // The current copy (CURRENT = 1) tracks frames and strips, completes short or cut lines with
-// zero beats and packs beat pairs into line-store words. The previous-frame copy parses one
+// zero beats and packs beat pairs into line-store words. A frame's first beat is accepted into
+// the skid buffer at once and starts the frame only when it reaches the head and the line store
+// has room, so the register bank keeps the settings taken at acceptance for each skid slot. The previous-frame copy parses one
 // line of LINE_BEATS beats for each request from the output side, so that its alignment and
 // error rules act only on beats that an output line actually takes.
 module axis_input #(
@@ -19,13 +21,14 @@ module axis_input #(
   output logic                      s_tready,
 
   // frame control, current copy
-  input  logic [12:0]               staged_height,
-  input  logic [14:0]               staged_width,
+  output logic                      frame_accepted,
+  output logic                      accept_slot,
+  output logic                      start_slot,
+  input  logic [12:0]               start_height,
+  input  logic [14:0]               start_width,
   input  logic [1:0]                parity_free,
   output logic                      shadow_load,
   output logic                      shadow_parity,
-  output logic                      frame_started,
-  output logic                      frame_parity,
 
   // words to the line store, current copy
   output logic                      word_valid,
@@ -231,8 +234,8 @@ module axis_input #(
         if (start_frame) begin
           new_number = '0;
           new_first_strip = 1'b1;
-          new_remaining = {1'b0, staged_width};
-          new_height = staged_height;
+          new_remaining = {1'b0, start_width};
+          new_height = start_height;
           new_tag = strip_tag + 4'd1;
           new_parity = next_parity;
         end else begin
@@ -287,7 +290,7 @@ module axis_input #(
             first_strip <= 1'b1;
             strip_tag <= new_tag;
             remaining_width <= new_remaining;
-            height <= staged_height;
+            height <= start_height;
           end
 
           if (produce) begin
@@ -372,21 +375,22 @@ module axis_input #(
       assign word.cut = queue[queue_read_pointer].cut;
       assign word.line = line_info;
 
-      // Frame start
       always_ff @(posedge clk) begin
         if (rst) begin
-          frame_started <= 1'b0;
           error_set <= '0;
         end else begin
-          frame_started <= start_frame;
           error_set <= error_now;
         end
       end
 
-      // The shadow set is loaded in the cycle of the frame-start beat.
+      // Frame start
+      // The frame's settings were taken when its first beat was accepted at the pins, in the
+      // cycle of frame_accepted. The beat may wait in the skid buffer for any time after that.
+      assign frame_accepted = skid_push && s_tuser;
+      assign accept_slot = skid_write_pointer;
+      assign start_slot = skid_read_pointer;
       assign shadow_load = start_frame;
       assign shadow_parity = next_parity;
-      assign frame_parity = parity;
 
       assign beat_valid = 1'b0;
       assign beat_luma = '0;
@@ -550,8 +554,9 @@ module axis_input #(
 
       assign shadow_load = 1'b0;
       assign shadow_parity = 1'b0;
-      assign frame_started = 1'b0;
-      assign frame_parity = 1'b0;
+      assign frame_accepted = 1'b0;
+      assign accept_slot = 1'b0;
+      assign start_slot = 1'b0;
       assign word_valid = 1'b0;
       assign word = '0;
 

@@ -92,12 +92,14 @@ module dbf #(
   logic [31:0]     access_wdata;
   logic [31:0]     access_rdata;
   frame_settings_t settings [2];
-  frame_settings_t staged;
   logic            run;
+  logic            frame_accepted;
+  logic            accept_slot;
+  logic            start_slot;
+  logic [12:0]     start_height;
+  logic [14:0]     start_width;
   logic            shadow_load;
   logic            shadow_parity;
-  logic            frame_started;
-  logic            frame_parity;
   logic            store_busy;
   logic            draining;
   logic [3:0]      cur_errors;
@@ -130,16 +132,18 @@ module dbf #(
     .access_address(access_address),
     .access_wdata  (access_wdata),
     .access_rdata  (access_rdata),
+    .frame_accepted(frame_accepted),
+    .accept_slot   (accept_slot),
+    .start_slot    (start_slot),
+    .start_height  (start_height),
+    .start_width   (start_width),
     .shadow_load   (shadow_load),
     .shadow_parity (shadow_parity),
     .settings      (settings),
-    .staged        (staged),
     .run           (run),
     .store_busy    (store_busy),
     .draining      (draining),
-    .frame_parity  (frame_parity),
     .error_set     ({prev_errors, cur_errors}),
-    .frame_started (frame_started),
     .histogram     (histogram),
     .scan_en       (scan_en)
   );
@@ -162,13 +166,14 @@ module dbf #(
     .s_tlast             (cur_tlast),
     .s_tvalid            (cur_tvalid),
     .s_tready            (cur_tready),
-    .staged_height       (staged.height),
-    .staged_width        (staged.width),
+    .frame_accepted      (frame_accepted),
+    .accept_slot         (accept_slot),
+    .start_slot          (start_slot),
+    .start_height        (start_height),
+    .start_width         (start_width),
     .parity_free         (parity_free),
     .shadow_load         (shadow_load),
     .shadow_parity       (shadow_parity),
-    .frame_started       (frame_started),
-    .frame_parity        (frame_parity),
     .word_valid          (word_valid),
     .word                (word),
     .word_pop            (word_pop),
@@ -201,13 +206,14 @@ module dbf #(
     .s_tlast             (prev_tlast),
     .s_tvalid            (prev_tvalid),
     .s_tready            (prev_tready),
-    .staged_height       (staged.height),
-    .staged_width        (staged.width),
+    .frame_accepted      (),
+    .accept_slot         (),
+    .start_slot          (),
+    .start_height        (13'd0),
+    .start_width         (15'd0),
     .parity_free         (2'b00),
     .shadow_load         (),
     .shadow_parity       (),
-    .frame_started       (),
-    .frame_parity        (),
     .word_valid          (),
     .word                (),
     .word_pop            (1'b0),

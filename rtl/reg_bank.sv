@@ -1,9 +1,10 @@
 // Register bank of the core domain.
-// Per-frame registers are written to a staged copy. At each frame start the staged copy is
-// converted (QP to the 10-bit alpha, beta and clip values, height and width raised to their
-// minimum) and loaded into the shadow set of the new frame's parity, so lines of the previous
-// frame keep their own set. The bank's flops run on a gated clock that only ticks on writes,
-// frame starts, status events and reset.
+// Per-frame registers are written to a staged copy. When a frame's first beat is accepted at the
+// pins, the staged copy is held beside the skid slot that took the beat. When that beat starts
+// the frame, the held copy is converted (QP to the 10-bit alpha, beta and clip values, height and
+// width raised to their minimum) and loaded into the shadow set of the new frame's parity, so
+// lines of the previous frame keep their own set. The bank's flops run on a gated clock that only
+// ticks on writes, frame acceptances and starts, status events and reset.
 module reg_bank (
   input  logic                      clk,
   input  logic                      rst,
@@ -15,16 +16,18 @@ module reg_bank (
   input  logic [31:0]               access_wdata,
   // verilator lint_on UNUSEDSIGNAL
   output logic [31:0]               access_rdata,
+  input  logic                      frame_accepted,
+  input  logic                      accept_slot,
+  input  logic                      start_slot,
+  output logic [12:0]               start_height,
+  output logic [14:0]               start_width,
   input  logic                      shadow_load,
   input  logic                      shadow_parity,
   output dbf_pkg::frame_settings_t  settings [2],
-  output dbf_pkg::frame_settings_t  staged,
   output logic                      run,
   input  logic                      store_busy,
   input  logic                      draining,
-  input  logic                      frame_parity,
   input  logic [7:0]                error_set,
-  input  logic                      frame_started,
   input  logic [23:0]               histogram [8],
   input  logic                      scan_en
 );
@@ -188,6 +191,8 @@ module reg_bank (
   logic        run_q;
   logic [7:0]  error_q;
   logic [15:0] frame_count;
+  logic        frame_parity;
+  logic        next_frame_parity;
 
   logic [5:0]  staged_qp;
   logic [2:0]  staged_row_offset;
@@ -199,10 +204,22 @@ module reg_bank (
   logic        staged_prev_absent;
   logic [7:0]  staged_texture_limit;
 
-  logic [5:0]  table_index;
-  logic [12:0] height_used;
-  logic [14:0] width_used;
-  frame_settings_t staged_settings;
+  // Per-frame registers as written
+  typedef struct packed {
+    logic [5:0]  qp;
+    logic [2:0]  row_offset;
+    logic [2:0]  col_offset;
+    logic [12:0] height;
+    logic [14:0] width;
+    logic [9:0]  dering_threshold;
+    logic        dering_enable;
+    logic        prev_absent;
+    logic [7:0]  texture_limit;
+  } written_t;
+
+  written_t        staged_written;
+  written_t        held [2];
+  frame_settings_t start_settings;
   frame_settings_t shadow [2];
 
   logic [7:0]  error_clear;
@@ -211,7 +228,7 @@ module reg_bank (
   // Clock gate
   // The enable includes rst because the synchronous reset needs clock edges to act.
   assign write_strobe = access_strobe && access_write;
-  assign clock_enable = rst || write_strobe || shadow_load || frame_started || (|error_set);
+  assign clock_enable = rst || write_strobe || shadow_load || frame_accepted || (|error_set);
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -221,24 +238,22 @@ module reg_bank (
   );
 
   // Settings conversion
-  assign table_index = (staged_qp > 6'd51) ? 6'd51 : staged_qp;
-  assign height_used = (staged_height < 13'd8) ? 13'd8 : staged_height;
-  assign width_used = (staged_width < 15'd8) ? 15'd8 : {staged_width[14:1], 1'b0};
-
-  always_comb begin
-    staged_settings.qp = staged_qp;
-    staged_settings.alpha = {alpha_table(table_index), 2'b00};
-    staged_settings.beta = {beta_table(table_index), 2'b00};
-    staged_settings.clip = {clip_table(table_index), 2'b00};
-    staged_settings.row_offset = staged_row_offset;
-    staged_settings.col_offset = staged_col_offset;
-    staged_settings.height = height_used;
-    staged_settings.width = width_used;
-    staged_settings.dering_threshold = staged_dering_threshold;
-    staged_settings.dering_enable = staged_dering_enable;
-    staged_settings.prev_absent = staged_prev_absent;
-    staged_settings.texture_limit = staged_texture_limit;
-  end
+  function automatic frame_settings_t convert(input written_t written);
+    logic [5:0] table_index;
+    table_index = (written.qp > 6'd51) ? 6'd51 : written.qp;
+    convert.qp = written.qp;
+    convert.alpha = {alpha_table(table_index), 2'b00};
+    convert.beta = {beta_table(table_index), 2'b00};
+    convert.clip = {clip_table(table_index), 2'b00};
+    convert.row_offset = written.row_offset;
+    convert.col_offset = written.col_offset;
+    convert.height = (written.height < 13'd8) ? 13'd8 : written.height;
+    convert.width = (written.width < 15'd8) ? 15'd8 : {written.width[14:1], 1'b0};
+    convert.dering_threshold = written.dering_threshold;
+    convert.dering_enable = written.dering_enable;
+    convert.prev_absent = written.prev_absent;
+    convert.texture_limit = written.texture_limit;
+  endfunction
 
   // Control, errors and frame count
   assign error_clear = (write_strobe && access_address == ADDR_ERROR) ? access_wdata[7:0] : 8'd0;
@@ -248,14 +263,18 @@ module reg_bank (
       run_q <= 1'b0;
       error_q <= '0;
       frame_count <= '0;
+      frame_parity <= 1'b0;
+      next_frame_parity <= 1'b0;
     end else begin
       if (write_strobe && access_address == ADDR_CONTROL) begin
         run_q <= access_wdata[0];
       end
       // An error raised in the cycle of its clearing write stays set
       error_q <= (error_q & ~error_clear) | error_set;
-      if (frame_started) begin
+      if (frame_accepted) begin
         frame_count <= frame_count + 16'd1;
+        frame_parity <= next_frame_parity;
+        next_frame_parity <= !next_frame_parity;
       end
     end
   end
@@ -301,14 +320,38 @@ module reg_bank (
     end
   end
 
+  // Copies held at acceptance
+  // A write in the cycle of the acceptance reaches only the staged copy, so it waits for the
+  // next frame. A frame of one beat cut by the next first beat leaves both slots held at once.
+  always_comb begin
+    staged_written.qp = staged_qp;
+    staged_written.row_offset = staged_row_offset;
+    staged_written.col_offset = staged_col_offset;
+    staged_written.height = staged_height;
+    staged_written.width = staged_width;
+    staged_written.dering_threshold = staged_dering_threshold;
+    staged_written.dering_enable = staged_dering_enable;
+    staged_written.prev_absent = staged_prev_absent;
+    staged_written.texture_limit = staged_texture_limit;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (frame_accepted) begin
+      held[accept_slot] <= staged_written;
+    end
+  end
+
   // Shadow sets
-  // A write in the load cycle reaches only the staged copy, so it waits for the next frame.
+  assign start_settings = convert(held[start_slot]);
+  assign start_height = start_settings.height;
+  assign start_width = start_settings.width;
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       shadow[0] <= RESET_SETTINGS;
       shadow[1] <= RESET_SETTINGS;
     end else if (shadow_load) begin
-      shadow[shadow_parity] <= staged_settings;
+      shadow[shadow_parity] <= start_settings;
     end
   end
 
@@ -367,7 +410,6 @@ module reg_bank (
 
   assign settings[0] = shadow[0];
   assign settings[1] = shadow[1];
-  assign staged = staged_settings;
   assign run = run_q;
 
 endmodule
