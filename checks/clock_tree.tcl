@@ -203,10 +203,8 @@ if {$spef ne ""} {
   }
 }
 
-# Arrivals at register clock pins, midway between early and late, memories apart. OpenSTA passes
-# no clock edge through an ICG whose SE is held at 1, so in shift mode the registers behind the
-# clock gates would go unclocked. The case analysis on scan_en is lifted for them, which leaves
-# the tree's own delays unchanged.
+# Arrivals at register clock pins, midway between early and late, memories apart. Every register
+# must be clocked in both modes with the platform's own Liberty.
 proc measure {} {
   set unclocked 0
   set arrivals [::clock_arrival::latencies]
@@ -224,11 +222,6 @@ proc measure {} {
   return [list $arrivals $unclocked]
 }
 lassign [measure] arrivals unclocked
-if {$unclocked && $mode eq "shift"} {
-  note "$unclocked register clock pins get no clock through the gates with scan_en at 1, measured with scan_en free"
-  unset_case_analysis [get_ports scan_en]
-  lassign [measure] arrivals unclocked
-}
 if {$unclocked} {
   fail "$unclocked register clock pins have no clock arrival"
 }

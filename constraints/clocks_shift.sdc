@@ -4,6 +4,3 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]

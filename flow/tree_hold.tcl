@@ -27,18 +27,6 @@ set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# The platform's ICG passes no clock with SE held at 1 (its clock arc has a when condition that
-# sign-off's Liberty drops), so in shift the case value goes on the flops' SE pins instead.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set se_pins {}
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend se_pins [sta::find_pin [string map {\\ {}} [$inst getName]]/SE]
-    }
-  }
-  set_case_analysis 1 $se_pins
-}
 estimate_parasitics -placement
 
 # Endpoints by hold slack

@@ -73,8 +73,11 @@ set lines [split [read $file] \n]
 close $file
 file delete $raw
 
+# A reason is written once above a run of lines that it covers, such as the case value of
+# each scan flop's SE pin.
 set written {}
 set unmatched 0
+set last_reason {}
 set pending {}
 foreach line $lines {
   lappend pending $line
@@ -101,9 +104,12 @@ foreach line $lines {
     if {$found eq {}} {
       puts "views_sdc: FAIL no reason found for \"[string range $joined 0 160]\""
       incr unmatched
-    } else {
+    } elseif {$found ne $last_reason} {
       lappend written {*}$found
     }
+    set last_reason $found
+  } else {
+    set last_reason {}
   }
   lappend written {*}$pending
   set pending {}
