@@ -63,7 +63,8 @@
       "+test=resets",
       "+test=protocol",
       "+test=first_frame",
-      "+test=drain"
+      "+test=drain",
+      "+test=accept_wait"
     ]
   },
   "spec": "doc/spec.rst",

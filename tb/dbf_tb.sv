@@ -29,6 +29,8 @@ module dbf_tb;
   localparam int REG_TIMEOUT = 400;
   localparam int PROGRESS_LIMIT = 20000;
   localparam real HOST_DELAY = 0.1;
+  localparam int STOP_LEAD = 9;
+  localparam int HELD_CYCLES = 300;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -226,6 +228,8 @@ module dbf_tb;
   bit out_fresh = 1;
   bit out_stuck = 0;
   logic [41:0] out_stuck_beat = '0;
+  int out_halt_at = -1;
+  bit out_halted = 0;
   int frames_started = 0;
   int frames_since_reset = 0;
   bit settings_done [FRAME_DEPTH];
@@ -540,16 +544,20 @@ module dbf_tb;
     last_progress = cycle;
   endtask
 
+  // out_tready also stays low from a given count of accepted cur beats until the run lets it go
   task automatic drive_out();
     if (out_fresh) begin
       out_fresh = 0;
       out_hold = streams_on ? out_stall(exp_ptr) : 0;
     end
+    if (out_halt_at >= 0 && cur_ptr >= out_halt_at) begin
+      out_halted = 1;
+    end
     if (out_hold > 0) begin
       out_hold--;
       out_tready <= 1'b0;
     end else begin
-      out_tready <= 1'b1;
+      out_tready <= !out_halted;
     end
   endtask
 
@@ -1382,6 +1390,64 @@ module dbf_tb;
     end
   endtask
 
+  // accept_wait: the output stops nine beats before frame 1 starts, so the block takes frame 1's
+  // first beat and then holds cur_tready low. Frame 2's QP, GRID and HEIGHT are written while that
+  // beat waits inside the block, and frame 1 must still be filtered with the settings staged before it.
+  task automatic run_accept_wait();
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    int first;
+    int start;
+    int last_ptr;
+    int idle;
+
+    first = segment_word(0, 6);
+    start = int'(frame_word(first + 1, 8));
+    out_halt_at = start - STOP_LEAD;
+    start_segment(0);
+    while (!out_halted) begin
+      @(posedge clk_core);
+    end
+
+    last_ptr = cur_ptr;
+    idle = 0;
+    while (idle < HELD_CYCLES) begin
+      @(posedge clk_core);
+      if (cur_ptr != last_ptr) begin
+        last_ptr = cur_ptr;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+    if (frames_started < first + 2) begin
+      fail($sformatf("frame 1's first beat (cur beat %0d) was not accepted before cur_tready fell after beat %0d, so the run tests nothing",
+                     start, cur_ptr));
+    end else begin
+      $display("accept_wait: cur_tready low after %0d beats of frame 1, out_tready low since cur beat %0d",
+               cur_ptr - start, out_halt_at);
+    end
+
+    // a frame start that has been accepted is counted and has switched the parity
+    reg_read(ADDR_FRAME_COUNT, count);
+    reg_read(ADDR_STATUS, status);
+    expected_status = {28'h0, 1'((frames_since_reset - 1) % 2), 3'b011};
+    if (count !== 32'(frames_since_reset) || status !== expected_status) begin
+      fail($sformatf("with frame 1's first beat accepted, FRAME_COUNT reads %0d and STATUS %08h, expected %0d and %08h (FRAME_PARITY=%0d)",
+                     count, status, frames_since_reset, expected_status, (frames_since_reset - 1) % 2));
+    end
+
+    // Each transfer returns only after reg_ack has fallen, so its core access is done by then.
+    // out_tready is raised after the last one, so every write lands while frame 1's first beat
+    // is held in the block.
+    write_frame_settings(first + 2, 0, -1);
+    settings_done[first + 2] = 1;
+    out_halt_at = -1;
+    out_halted = 0;
+    finish_segment(0);
+  endtask
+
   // main
 
   initial begin
@@ -1438,6 +1504,7 @@ module dbf_tb;
         join_none
         run_plain();
       end
+      "accept_wait": run_accept_wait();
       default: fail({"unknown test ", test_name});
     endcase
 

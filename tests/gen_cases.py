@@ -707,6 +707,22 @@ def drain():
     return run
 
 
+def accept_wait():
+    """Three frames at full rate. The bench stops the output just before frame 1 starts and writes
+    frame 2's settings while frame 1's first beat is held in the block, so frame 1 must keep the
+    settings it was given before its first beat was accepted."""
+    run = Run("accept_wait", 808)
+    common = dict(width=1016, dering_threshold=0, dering_enable=0, prev_absent=1, texture_limit=255)
+    frames = [
+        new_frame(qp=45, row_offset=0, col_offset=0, height=8, **common),
+        new_frame(qp=40, row_offset=3, col_offset=3, height=8, **common),
+        new_frame(qp=0, row_offset=5, col_offset=5, height=9, **common),
+    ]
+    run.segment(frames)
+    run.cycle_limit = cycles_for(run)
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
@@ -718,7 +734,7 @@ def main():
     OTHER_MODEL = args.model is not None
     sys.path.insert(0, os.path.abspath(args.model or os.path.join(ROOT, "model")))
 
-    builders = [workload, offsets, registers, resets, protocol, first_frame, drain]
+    builders = [workload, offsets, registers, resets, protocol, first_frame, drain, accept_wait]
     runs = [build() for build in builders if not args.only or build.__name__ in args.only]
     for run in runs:
         run.write(os.path.join(args.out, run.name))
