@@ -7,8 +7,8 @@ NUM_CORES ?= 4
 .PHONY: test model-test cases function flow-ci early targets place layout views signoff own-checks selftests clean
 
 # The test command of the README and of CI
-test: model-test function reset-x flow-ci early targets
-	@echo "test: 6 passed, 0 failed"
+test: model-test function reset-x memory-derate flow-ci early targets
+	@echo "test: 7 passed, 0 failed"
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -53,10 +53,10 @@ signoff: views
 	$(MAKE) -k own-checks CLOCK_SPEF_DIR=build/signoff/dbf/parasitics || status=1; \
 	exit $$status
 
-own-checks: reset-x reset-x-gates scan-flush layout-checks views-checks
+own-checks: reset-x reset-x-gates memory-derate scan-flush layout-checks views-checks
 
 # Each own check on a broken input, where it must fail
-selftests: reset-x-selftest scan-flush-selftest layout-selftests views-selftests
+selftests: reset-x-selftest memory-derate-selftest scan-flush-selftest layout-selftests views-selftests
 
 clean:
 	$(MAKE) -C flow clean

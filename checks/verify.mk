@@ -77,3 +77,34 @@ $(CTS_NETLIST): $(CTS_ODB)
 	  'write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(VERIFY_BUILD)/write_netlist.tcl
 	openroad -exit -no_init $(VERIFY_BUILD)/write_netlist.tcl > $(VERIFY_BUILD)/write_netlist.log 2>&1 || \
 	  { cat $(VERIFY_BUILD)/write_netlist.log; exit 1; }
+
+# Memory checks derated as their delays are, from the constraints alone (no layout needed)
+DERATE_BUILD := $(VERIFY_BUILD)/memory_derate
+DERATE_STA = sta -exit -no_init -no_splash
+
+.PHONY: memory-derate memory-derate-selftest
+
+memory-derate:
+	mkdir -p $(DERATE_BUILD)
+	for corner in SS FF; do \
+	  MEMORY_DERATE_CORNER=$$corner MEMORY_DERATE_WORK=$(DERATE_BUILD) $(DERATE_STA) \
+	    $(VERIFY_DIR)/memory_derate.tcl > $(DERATE_BUILD)/$$corner.log 2>&1; \
+	  tail -n 1 $(DERATE_BUILD)/$$corner.log; \
+	  tail -n 1 $(DERATE_BUILD)/$$corner.log | grep -q '^memory_derate: PASS' || exit 1; \
+	done
+
+# Without the -cell_check lines the checks stay at 50 ps, which must fail at both corners.
+memory-derate-selftest:
+	mkdir -p $(DERATE_BUILD)/selftest
+	grep -v -- '-cell_check' constraints/boundary.sdc > $(DERATE_BUILD)/selftest/boundary.sdc
+	@if cmp -s constraints/boundary.sdc $(DERATE_BUILD)/selftest/boundary.sdc; then \
+	  echo "memory-derate-selftest: FAIL the mutation did not apply"; exit 1; fi
+	for corner in SS FF; do \
+	  MEMORY_DERATE_CORNER=$$corner MEMORY_DERATE_SDC=$(DERATE_BUILD)/selftest/boundary.sdc \
+	    MEMORY_DERATE_WORK=$(DERATE_BUILD)/selftest $(DERATE_STA) $(VERIFY_DIR)/memory_derate.tcl \
+	    > $(DERATE_BUILD)/selftest/$$corner.log 2>&1; \
+	  tail -n 1 $(DERATE_BUILD)/selftest/$$corner.log; \
+	  tail -n 1 $(DERATE_BUILD)/selftest/$$corner.log | grep -q '^memory_derate: FAIL' || \
+	    { echo "memory-derate-selftest: FAIL the underated checks were not caught at $$corner"; exit 1; }; \
+	done
+	@echo "memory-derate-selftest: PASS"
