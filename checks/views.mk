@@ -7,6 +7,10 @@ VIEW_CHECKS_INPUT ?= build/views
 VIEW_CHECKS_DB ?= build/flow/results/asap7/dbf/eco4/6_final.odb
 VIEW_CHECKS_LEF ?= $(VIEW_CHECKS_INPUT)/dbf.lef
 VIEW_CHECKS_CHAINS ?= build/flow/results/asap7/dbf/base/scan_chains_cts.txt
+# The pin-access top is routed on the kit's full stack, as the chip is, so these are the kit's own
+# technology LEF and tracks, not the M1-M7 platform's in build/flow/platform.
+VIEW_CHECKS_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEW_CHECKS_TRACKS ?= $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 VIEW_CHECKS_THREADS ?= 2
 # A session that runs longer than this is stopped and its corner fails.
 VIEW_CHECKS_TIMEOUT ?= 900
@@ -25,12 +29,12 @@ views-lib: export MODEL_LIBS_FF = $(VIEW_CHECKS_LIBS_FF)
 VIEW_LIB_DIR = $(VIEW_CHECKS_OUT)/lib
 VIEW_SELFTEST_DIR = $(VIEW_CHECKS_OUT)/selftest
 
-.PHONY: views-checks views-selftests views-lef views-lib views-lef-selftest views-lib-selftest \
-  views-chains-selftest
+.PHONY: views-checks views-selftests views-lef views-lib views-pin-access views-lef-selftest \
+  views-lib-selftest views-chains-selftest views-pin-access-selftest
 
-views-checks: views-lef views-lib
+views-checks: views-lef views-lib views-pin-access
 
-views-selftests: views-lef-selftest views-lib-selftest views-chains-selftest
+views-selftests: views-lef-selftest views-lib-selftest views-chains-selftest views-pin-access-selftest
 
 $(VIEW_CHECKS_OUT) $(VIEW_LIB_DIR) $(VIEW_SELFTEST_DIR):
 	mkdir -p $@
@@ -40,6 +44,17 @@ views-lef: | $(VIEW_CHECKS_OUT)
 	cd $(VIEW_CHECKS_ROOT) && $(VIEW_CHECKS_OPENROAD) -python checks/views_lef.py --db $(VIEW_CHECKS_DB) \
 	  $(VIEW_CHECKS_LEF) 2>&1 | tee $(VIEW_CHECKS_OUT)/views_lef.log
 	grep -q '^views_lef: PASS' $(VIEW_CHECKS_OUT)/views_lef.log
+
+# Pin access of abstract $(1), one instance in a small top
+define view_pin_access
+PIN_ACCESS_TECH_LEF=$(VIEW_CHECKS_TECH_LEF) PIN_ACCESS_TRACKS=$(VIEW_CHECKS_TRACKS) PIN_ACCESS_LEF=$(1) \
+  $(VIEW_CHECKS_OPENROAD) checks/views_pin_access.tcl
+endef
+
+views-pin-access: | $(VIEW_CHECKS_OUT)
+	cd $(VIEW_CHECKS_ROOT) && $(call view_pin_access,$(VIEW_CHECKS_LEF)) 2>&1 \
+	  | tee $(VIEW_CHECKS_OUT)/views_pin_access.log
+	grep -q '^views_pin_access: PASS' $(VIEW_CHECKS_OUT)/views_pin_access.log
 
 # One corner, flat then through the model, into directory $(2) with the model $(3)
 define view_lib_corner
@@ -112,3 +127,22 @@ views-chains-selftest: | $(VIEW_SELFTEST_DIR)
 	! grep -q '^views_chains: wrote' $(VIEW_SELFTEST_DIR)/views_chains.log
 	test ! -e $(VIEW_SELFTEST_DIR)/dbf_scan_chains.txt
 	@echo "views-chains-selftest: the swapped chain list FAILs as it should"
+
+# The abstract with whole-die obstructions on M1 to M6, as release 1.0's was written, must FAIL, and
+# the same copy with its openings cut again must PASS.
+VIEW_PIN_COVERED = $(VIEW_SELFTEST_DIR)/dbf_covered.lef
+VIEW_PIN_OPENED = $(VIEW_SELFTEST_DIR)/dbf_opened.lef
+views-pin-access-selftest: | $(VIEW_SELFTEST_DIR)
+	rm -f $(VIEW_PIN_COVERED) $(VIEW_PIN_OPENED) $(VIEW_SELFTEST_DIR)/views_pin_access_*.log
+	cd $(VIEW_CHECKS_ROOT) && $(PYTHON) flow/views_lef_openings.py --whole $(VIEW_CHECKS_LEF) $(VIEW_PIN_COVERED)
+	cd $(VIEW_CHECKS_ROOT) && $(PYTHON) flow/views_lef_openings.py $(VIEW_PIN_COVERED) $(VIEW_PIN_OPENED)
+	cd $(VIEW_CHECKS_ROOT) && $(call view_pin_access,$(VIEW_PIN_COVERED)) \
+	  > $(VIEW_SELFTEST_DIR)/views_pin_access_covered.log 2>&1 || true
+	cd $(VIEW_CHECKS_ROOT) && $(call view_pin_access,$(VIEW_PIN_OPENED)) \
+	  > $(VIEW_SELFTEST_DIR)/views_pin_access_opened.log 2>&1 || true
+	grep '^views_pin_access: \(FAIL\|PASS\)' $(VIEW_SELFTEST_DIR)/views_pin_access_*.log
+	grep -q '^views_pin_access: FAIL .*DRT-0073.* No access point for u_dbf/' \
+	  $(VIEW_SELFTEST_DIR)/views_pin_access_covered.log
+	! grep -q '^views_pin_access: PASS' $(VIEW_SELFTEST_DIR)/views_pin_access_covered.log
+	grep -q '^views_pin_access: PASS' $(VIEW_SELFTEST_DIR)/views_pin_access_opened.log
+	@echo "views-pin-access-selftest: the covered abstract FAILs and the opened one PASSes as they should"

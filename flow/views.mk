@@ -40,9 +40,10 @@ $(VIEWS_DIR)/dbf.gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/dbf.lef: $(VIEWS_DB) flow/views_lef.tcl
+$(VIEWS_DIR)/dbf.lef: $(VIEWS_DB) flow/views_lef.tcl flow/views_lef_openings.py
 	mkdir -p $(@D)
-	cd $(VIEWS_ROOT) && VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$@ $(VIEWS_OPENROAD) flow/views_lef.tcl \
+	cd $(VIEWS_ROOT) && VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$@ VIEWS_PYTHON=$(PYTHON) $(VIEWS_OPENROAD) \
+	  flow/views_lef.tcl \
 	  > $(VIEWS_DIR)/dbf_lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/dbf_lef.log; rm -f $@; exit 1; }
 	tail -1 $(VIEWS_DIR)/dbf_lef.log
 

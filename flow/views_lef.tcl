@@ -68,9 +68,23 @@ foreach layer $routing {
   }
 }
 
-set file [open $::env(VIEWS_OUT) w]
+set covered $::env(VIEWS_OUT).covered
+set file [open $covered w]
 puts $file "# dbf abstract, written by write_abstract_lef (flow/views_lef.tcl, make views) from the routed"
-puts $file "# database. Generated file: rebuild it, do not edit it."
+puts $file "# database, with openings at the signal pins cut by flow/views_lef_openings.py. Generated file:"
+puts $file "# rebuild it, do not edit it."
 puts $file [string trimright [join $out \n]]
 close $file
+
+# Openings at the signal pins on M1 to M6, by the step that the pin-access self-test also runs
+set python [expr {[info exists ::env(VIEWS_PYTHON)] ? $::env(VIEWS_PYTHON) : "python3"}]
+set openings [file join [file dirname [info script]] views_lef_openings.py]
+if {[catch {exec $python $openings $covered $::env(VIEWS_OUT)} report]} {
+  puts $report
+  puts "views_lef: FAIL the openings could not be cut"
+  file delete $::env(VIEWS_OUT)
+  exit 1
+}
+puts $report
+file delete $covered
 puts "views_lef: wrote $::env(VIEWS_OUT), band x [um $band_x0] to [um $band_x1] um"
