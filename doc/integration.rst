@@ -200,8 +200,7 @@ are fed.
 
 Two instances abutted at the north edge, the upper one mirrored, share that
 edge, and no chip strap reaches it from the side. By symmetry no current
-crosses the shared edge, so each block is fed at its south pins alone unless
-the chip feeds the north pins from above. ``flow/ir_feed.tcl`` (``make -C flow
+crosses the shared edge, so each block is fed at its south pins alone. ``flow/ir_feed.tcl`` (``make -C flow
 ir-feed``) analyses that case with sign-off's power of each instance. On the
 development build of release 1.1 before its ECO rounds (``runs/tree-and-scan.rst``,
 77.3 mW at TT), it agrees with sign-off's ir figures to 0.1 mV with both edges
@@ -218,11 +217,12 @@ VSS  18.0 mV (2.58%)           52.5 mV (7.50%)                  (88.992, 180.90)
 Both worst points are memory clock buffers at the north edge, the first in the
 band and the second at its west edge, where the current has to come the whole
 height of the block and then sideways on M6. Fed at the south pins alone the
-block misses the specification's 3% by more than twice. An abutted pair
-therefore needs the north pins fed from above, for example by chip M8 straps
-along the shared edge with vias onto both blocks' north M7 pins, which restores
-the figures of both edges fed. A grid that meets 3% from one edge is a change
-for a later release.
+block misses the specification's 3% by more than twice. On the M1 to M7 stack
+nothing can feed the shared north edge, since the chip has no layer above M7
+and no strap reaches that edge from the side. An abutted pair is therefore fed
+at its south pins alone and has the south-only figures above (7.79% on VDD,
+7.50% on VSS) until the grid is changed. A grid that meets 3% from one edge is
+a change for a later release.
 
 
 Clocks
@@ -264,8 +264,18 @@ stream budgets hold. The clock-pin slew inside the block is at most 43.6 ps at
 TT, against the specification's 60 ps.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` at 1
-(``constraints/clocks_shift.sdc``). In functional use ``scan_en`` must be tied
+(``constraints/dbf_shift.sdc``). In functional use ``scan_en`` must be tied
 to 0.
+
+The shift constraints hold ``scan_en`` at 1 through a case value on the SE pin
+of every scan flop rather than on the port, so that they can be read with the
+kit's own Liberty. Its ICG passes the clock only under (ENA) + (!ENA * SE),
+which OpenSTA does not resolve while ENA is unknown, so a case value on the
+port would leave every register behind the four clock gates unclocked. The
+hand-off ``dbf_shift.sdc`` is meant to be read on the routed netlist
+(``dbf.v``) with the block's parasitics, one corner per session. It lists the
+SE pins by name, and the clock gates' own SE pins are timed from ``scan_en``
+within the 4 ns scan budget.
 
 
 Resets

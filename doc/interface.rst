@@ -316,7 +316,9 @@ still be waiting for ``out_tready``.
 
 A line that starts a new frame may not enter while any line of the frame before
 last is still in the store. That can only happen after a frame cut short by a
-protocol error, and then drain lines run first.
+protocol error, and then drain lines run first. The new frame's first beat is
+accepted meanwhile and waits in the input buffer, and the frame keeps the
+settings that were staged when that beat was accepted (see `Registers`_).
 
 
 Registers
@@ -373,15 +375,16 @@ writes, and writes to read-only registers are ignored.
      - [2]
      - DRAINING
      - 0
-     - A drain line is running.
+     - A drain line is running. It can read 0 between two drain lines.
    * -
      -
      -
      - [3]
      - FRAME_PARITY
      - 0
-     - Shadow set of the frame being received on ``cur_*``: 0 from reset
-       through the first frame, then alternating at each frame start.
+     - Shadow set of the last frame whose first beat was accepted on
+       ``cur_*``: 0 from reset through the first frame, then alternating at
+       each frame's first beat.
    * - 0x00C
      - ERROR
      - W1C
@@ -445,7 +448,8 @@ writes, and writes to read-only registers are ignored.
      - [15:0]
      - FRAME_COUNT
      - 0
-     - Frames started since core reset, counted at each frame's first beat.
+     - Frames started since core reset, counted when each frame's first beat
+       is accepted.
        Wraps to 0 after 65,535.
    * - 0x040
      - QP
@@ -522,21 +526,28 @@ writes, and writes to read-only registers are ignored.
 
 The per-frame registers are written to a staged copy, and a read returns the
 staged copy as written, before the "acts as" rules. When the first beat of a
-frame (TUSER) is accepted on ``cur_*``, the staged copy is loaded into the
-shadow set of that frame's parity, and all lines of the frame are processed
-with that set, up to its last output line. A write therefore takes effect at
-the next frame start after it, and not on a frame already started.
+frame (TUSER) is accepted on ``cur_*``, the staged copy is taken for that
+frame. It is loaded into the shadow set of the frame's parity when the beat
+enters the line store, which can be many cycles later while the output or the
+frame before last holds the store back, and all lines of the frame are
+processed with that set, up to its last output line. A write therefore takes
+effect at the next frame start after it, and not on a frame already started,
+even if that frame's first beat is still waiting in the input buffer.
 
 HIST_0 to HIST_7 are loaded together when the vertical pass of a frame's last
 line is complete. At full rate that is within 512 cycles of that line's last
-beat, and one line later when the line was cut short by CUR_EARLY_USER and is
-read again (see `Current stream`_). The next frame's first beat, which advances
-FRAME_COUNT, cannot come before the last line's last beat. Software that reads
-the eight bins a microsecond or more after it sees FRAME_COUNT advance
-therefore gets the completed frame's bins, and has the rest of the next frame
-before they change, provided ``out_tready`` and the prev beats have not held
-the block back in the meantime. After the last frame of a run it waits for
-STORE_BUSY = 0 instead.
+beat. A last line cut short by CUR_EARLY_USER is first completed with zero
+beats and, in most cases, read again (see `Current stream`_), so its bins are
+loaded up to 1,033 cycles after the TUSER beat that cut it, at full rate. A cut
+at beat b takes 1,035 - b cycles with the repeat pass and 523 - b without it,
+and a frame of one beat takes 1,032, because a drain line runs first.
+FRAME_COUNT advances when the next frame's first beat is accepted, which is
+never before the last line's last beat, and is the cutting TUSER beat itself
+for a cut frame. Software that reads the eight bins two microseconds or more
+after it sees FRAME_COUNT advance therefore gets the completed frame's bins,
+and has the rest of the next frame before they change, provided ``out_tready``
+and the prev beats have not held the block back in the meantime. After the last
+frame of a run it waits for STORE_BUSY = 0 instead.
 
 
 Register port handshake
@@ -618,8 +629,8 @@ Register accesses and the block's own updates
    * - Case
      - Outcome
    * - Write to a per-frame register in the cycle of a frame's first beat
-     - The shadow load takes the staged copy as it was before the write. The
-       write then lands in the staged copy and applies from the next frame.
+     - The frame takes the staged copy as it was before the write. The write
+       then lands in the staged copy and applies from the next frame.
    * - Read of a per-frame register in the cycle of a frame's first beat
      - Returns the staged copy, which the load does not change.
    * - Write of 1 to an ERROR bit in the cycle the same error is raised
@@ -682,7 +693,8 @@ Current stream
    * - CUR_LATE_LAST
      - TLAST = 0 on beat 511.
      - The line ends there anyway. The following beats are discarded up to and
-       including the next beat with TLAST = 1.
+       including the next beat with TLAST = 1. Beats discarded this way raise
+       no other error.
 
 A beat with TUSER = 1 met while discarding after CUR_LATE_LAST ends the discard
 and is taken as a new beat, as a frame start if one is expected, or else as
@@ -721,9 +733,9 @@ so beats that no output line reaches are never checked.
        more is taken for it.
    * - PREV_LATE_LAST
      - TLAST = 0 on beat 507.
-     - The surplus beats are discarded up to and including the next beat with
-       TLAST = 1. A beat with TUSER = 1 ends the discard and starts a new prev
-       line.
+     - The surplus beats are discarded at once, up to and including the next
+       beat with TLAST = 1. A beat with TUSER = 1 ends the discard and starts a
+       new prev line.
    * - PREV_EARLY_USER
      - TUSER = 1 on a beat that is not beat 0 of a prev line.
      - The rest of the output line in progress is no blend, and the TUSER beat

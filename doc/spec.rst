@@ -962,10 +962,16 @@ Settings
 --------
 
 The per-frame registers are written to a staged copy. When the first beat of a
-frame (TUSER) is accepted, the staged copy is converted (A, B and C computed,
-height and width raised to their minimum) and loaded into one of two shadow
-sets, chosen by the frame parity. The first frame after a core reset gets
-parity 0, and the parity alternates from there. Every line carries its frame
+frame (TUSER) is accepted at the pins, the register bank keeps a copy of the
+staged registers beside the skid-buffer slot that took the beat, and counts the
+frame in FRAME_COUNT and STATUS.FRAME_PARITY. The beat can wait in the skid
+buffer for any number of cycles while the line store is held back by output
+credits or by the frame before last. When it reaches the head and starts the
+frame, the held copy is converted (A, B and C computed, height and width raised
+to their minimum) and loaded into one of two shadow sets, chosen by the frame
+parity. Both slots can hold a copy at once, when a one-beat frame is cut by the
+next TUSER beat. The first frame after a core reset gets parity 0, and the
+parity alternates from there. Every line carries its frame
 parity and the units use that set, so the last lines of one frame are filtered
 and deringed with that frame's settings while the next frame comes in.
 
@@ -1001,7 +1007,8 @@ A line that starts a new frame may not enter while any line of the same frame
 parity is still in the store, because loading its settings would overwrite the
 set those lines still use. With at least eight lines per strip this happens only
 after a frame cut short by a protocol error, and then drain lines run instead
-until the line can enter.
+until the line can enter. The frame's first beat waits in the skid buffer
+meanwhile, with the settings that were staged when it was accepted.
 
 
 Resets

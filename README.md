@@ -149,9 +149,10 @@ release 1.1.
   the development build (both edges fed: 2.79% and 2.58%, as sign-off reads
   it), at memory clock buffers by the north edge in and beside the band
   (`doc/integration.rst`, Supply). Cause: the north half's current crosses
-  the whole height, and sideways on M6 inside the band. The chip must feed
-  the north pins from above (M8 straps along the shared edge with vias onto
-  both blocks' north M7 pins). Proposal for a later release: a grid that
+  the whole height, and sideways on M6 inside the band. On the M1 to M7
+  stack nothing can feed the shared north edge (no chip layer above M7, no
+  strap reaching it from the side), so an abutted pair has the south-only
+  figures until the grid is changed. Proposal for a later release: a grid that
   meets 3% from the south edge, with wider or denser M6 and M7 straps in
   the north half; its size is not yet estimated.
 - Placed cells: about twice the requirement's estimate of 50,000. The planned
