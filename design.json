@@ -64,7 +64,8 @@
       "+test=protocol",
       "+test=first_frame",
       "+test=drain",
-      "+test=accept_wait"
+      "+test=accept_wait",
+      "+test=accept_two"
     ]
   },
   "spec": "doc/spec.rst",

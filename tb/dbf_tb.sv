@@ -838,15 +838,19 @@ module dbf_tb;
   endtask
 
   // settings of the next frame are written a while after the previous frame start was taken,
-  // and the next frame start is held back until they are in
+  // and the next frame start is held back until they are in. A run that writes a frame's
+  // settings itself marks them done, and the writer then leaves that frame alone.
   task automatic settings_writer(int my_generation, int first, int last);
     for (int frame = first + 1; frame < last; frame++) begin
-      while (generation == my_generation && !(frames_started > frame - 1 &&
+      while (generation == my_generation && !settings_done[frame] && !(frames_started > frame - 1 &&
              cur_ptr >= int'(frame_word(frame - 1, 8)) + int'(frame_word(frame, 11)))) begin
         @(posedge clk_core);
       end
       if (generation != my_generation) begin
         break;
+      end
+      if (settings_done[frame]) begin
+        continue;
       end
       if ((frame_word(frame, 6) & RACE_QP) != 0) begin
         write_frame_settings(frame, 1, my_generation);
@@ -1390,26 +1394,10 @@ module dbf_tb;
     end
   endtask
 
-  // accept_wait: the output stops nine beats before frame 1 starts, so the block takes frame 1's
-  // first beat and then holds cur_tready low. Frame 2's QP, GRID and HEIGHT are written while that
-  // beat waits inside the block, and frame 1 must still be filtered with the settings staged before it.
-  task automatic run_accept_wait();
-    logic [31:0] count;
-    logic [31:0] status;
-    logic [31:0] expected_status;
-    int first;
-    int start;
+  // returns once no cur beat has been accepted for HELD_CYCLES cycles
+  task automatic wait_cur_still();
     int last_ptr;
     int idle;
-
-    first = segment_word(0, 6);
-    start = int'(frame_word(first + 1, 8));
-    out_halt_at = start - STOP_LEAD;
-    start_segment(0);
-    while (!out_halted) begin
-      @(posedge clk_core);
-    end
-
     last_ptr = cur_ptr;
     idle = 0;
     while (idle < HELD_CYCLES) begin
@@ -1421,6 +1409,27 @@ module dbf_tb;
         idle++;
       end
     end
+  endtask
+
+  // accept_wait: the output stops nine beats before frame 1 starts, so the block takes frame 1's
+  // first beat and then holds cur_tready low. Frame 2's QP, GRID and HEIGHT are written while that
+  // beat waits inside the block, and frame 1 must still be filtered with the settings staged before it.
+  task automatic run_accept_wait();
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    int first;
+    int start;
+
+    first = segment_word(0, 6);
+    start = int'(frame_word(first + 1, 8));
+    out_halt_at = start - STOP_LEAD;
+    start_segment(0);
+    while (!out_halted) begin
+      @(posedge clk_core);
+    end
+
+    wait_cur_still();
     if (frames_started < first + 2) begin
       fail($sformatf("frame 1's first beat (cur beat %0d) was not accepted before cur_tready fell after beat %0d, so the run tests nothing",
                      start, cur_ptr));
@@ -1443,6 +1452,64 @@ module dbf_tb;
     // is held in the block.
     write_frame_settings(first + 2, 0, -1);
     settings_done[first + 2] = 1;
+    out_halt_at = -1;
+    out_halted = 0;
+    finish_segment(0);
+  endtask
+
+  // accept_two: frame 1 is a single beat that frame 2's first beat cuts short. The output stops
+  // nine beats before frame 1, and the source holds frame 2's first beat back until frame 2's
+  // settings are written, so both first beats wait in the block together. Frame 3's settings are
+  // written before out_tready rises, and frames 1, 2 and 3 must each keep their own set.
+  task automatic run_accept_two();
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    int first;
+    int start;
+    int cut_start;
+
+    first = segment_word(0, 6);
+    start = int'(frame_word(first + 1, 8));
+    cut_start = int'(frame_word(first + 2, 8));
+    out_halt_at = start - STOP_LEAD;
+    start_segment(0);
+    while (!out_halted) begin
+      @(posedge clk_core);
+    end
+
+    // frame 1's first beat, then the source pauses
+    wait_cur_still();
+    if (frames_started < first + 2) begin
+      fail($sformatf("frame 1's first beat (cur beat %0d) was not accepted before cur_tready fell after beat %0d, so the run tests nothing",
+                     start, cur_ptr));
+    end
+    write_frame_settings(first + 2, 0, -1);
+    settings_done[first + 2] = 1;
+
+    // frame 2's first beat joins it
+    wait_cur_still();
+    if (frames_started < first + 3 || cur_ptr != cut_start + 1) begin
+      fail($sformatf("with out_tready low, cur stopped after %0d beats (frame 2 starts at beat %0d), so the two first beats are not both waiting in the block",
+                     cur_ptr, cut_start));
+    end
+    $display("accept_two: first beats of frames 1 and 2 accepted in cycles %0d and %0d, out_tready low since cur beat %0d",
+             accept_cycle[start], accept_cycle[cut_start], out_halt_at);
+
+    reg_read(ADDR_FRAME_COUNT, count);
+    reg_read(ADDR_STATUS, status);
+    expected_status = {28'h0, 1'((frames_since_reset - 1) % 2), 3'b011};
+    if (count !== 32'(frames_since_reset) || status !== expected_status) begin
+      fail($sformatf("with the first beats of frames 1 and 2 accepted, FRAME_COUNT reads %0d and STATUS %08h, expected %0d and %08h (FRAME_PARITY=%0d)",
+                     count, status, frames_since_reset, expected_status, (frames_since_reset - 1) % 2));
+    end
+
+    write_frame_settings(first + 3, 0, -1);
+    settings_done[first + 3] = 1;
+    if (cur_ptr != cut_start + 1) begin
+      fail($sformatf("cur beat %0d was accepted before out_tready rose", cur_ptr - 1));
+    end
+    $display("accept_two: frame 3's settings written, out_tready raised in cycle %0d", cycle);
     out_halt_at = -1;
     out_halted = 0;
     finish_segment(0);
@@ -1505,6 +1572,7 @@ module dbf_tb;
         run_plain();
       end
       "accept_wait": run_accept_wait();
+      "accept_two": run_accept_two();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -723,6 +723,51 @@ def accept_wait():
     return run
 
 
+def accept_two():
+    """Frame 1 is one beat, cut short by frame 2's first beat, and the bench stops the output so
+    that both first beats wait in the block while frame 2's and frame 3's settings are written.
+    Every frame must keep the settings staged when its own first beat was accepted."""
+    run = Run("accept_two", 909, explicit_prev=True)
+    common = dict(width=1016, dering_threshold=0, dering_enable=0, prev_absent=1)
+    frames = [
+        new_frame(qp=45, row_offset=0, col_offset=0, height=8, texture_limit=255, **common),
+        new_frame(qp=38, row_offset=2, col_offset=6, height=16, dering_threshold=100,
+                  dering_enable=1, prev_absent=0, texture_limit=200),
+        new_frame(qp=42, row_offset=5, col_offset=3, height=12, texture_limit=60, **common),
+        new_frame(qp=33, row_offset=3, col_offset=1, height=9, texture_limit=120, **common),
+    ]
+    lines = explicit_frames(run, frames)
+
+    # Frame 1's output line is zero in every interior column whatever its settings, so its set is
+    # told apart by PREV_ABSENT = 0, which makes that line the only one to take a prev line.
+    cut = lines[1][0][:1]
+    completed = cut + [(0, 0, 0)] * (LINE_BEATS - 1)
+    cur = flatten(lines[0]) + cut + flatten(lines[2]) + flatten(lines[3])
+    prev = flatten(prev_lines(run, [completed]))
+    run.segment(frames, cur=cur, prev=prev, expect_errors=0x2)
+
+    # any frame given another frame's set must change the output or the prev beats taken
+    model = run.model()
+    settings = run.settings(frames)
+    expected = (run.out, len(prev), 0x2)
+    for index in range(1, len(frames)):
+        for other in range(len(frames)):
+            if other == index:
+                continue
+            swapped = list(settings)
+            swapped[index] = settings[other]
+            try:
+                result = model.run_streams(cur, prev, swapped)
+                outcome = (result.out, result.prev_used, result.errors)
+            except ValueError:
+                outcome = None
+            if outcome == expected and not OTHER_MODEL:
+                raise SystemExit(f"{run.name}: frame {index} with the settings of frame {other} "
+                                 f"gives the same result")
+    run.cycle_limit = cycles_for(run)
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
@@ -734,7 +779,8 @@ def main():
     OTHER_MODEL = args.model is not None
     sys.path.insert(0, os.path.abspath(args.model or os.path.join(ROOT, "model")))
 
-    builders = [workload, offsets, registers, resets, protocol, first_frame, drain, accept_wait]
+    builders = [workload, offsets, registers, resets, protocol, first_frame, drain, accept_wait,
+                accept_two]
     runs = [build() for build in builders if not args.only or build.__name__ in args.only]
     for run in runs:
         run.write(os.path.join(args.out, run.name))
