@@ -44,20 +44,18 @@ foreach {from to} {
   }
 }
 
-# Endpoints without a constraint. In shift, OpenSTA clocks nothing behind a clock gate whose SE is
-# held at 1, so the count there would be the gated registers. Sign-off times them, and this check
-# only reads the shift constraints.
-if {$::env(CHECK_MODE) eq "func"} {
-  set report $::env(REPORTS_DIR)/check_setup_func.txt
-  check_setup -verbose -unconstrained_endpoints -no_clock > $report
-  set file [open $report]
-  set unconstrained [regexp -all -line {^\s+\S+$} [read $file]]
-  close $file
-  if {$unconstrained} {
-    fail "func: $unconstrained unconstrained endpoints or unclocked registers, listed in $report"
-  }
-  puts "check_flow: func: $unconstrained unconstrained endpoints or unclocked registers"
+# Endpoints without a constraint and registers without a clock, in both modes with the kit's own
+# Liberty
+set mode $::env(CHECK_MODE)
+set report $::env(REPORTS_DIR)/check_setup_$mode.txt
+check_setup -verbose -unconstrained_endpoints -no_clock > $report
+set file [open $report]
+set unconstrained [regexp -all -line {^\s+\S+$} [read $file]]
+close $file
+if {$unconstrained} {
+  fail "$mode: $unconstrained unconstrained endpoints or unclocked registers, listed in $report"
 }
+puts "check_flow: $mode: $unconstrained unconstrained endpoints or unclocked registers"
 
 # The layout checks do not depend on the mode.
 if {$::env(CHECK_MODE) ne "func"} {
