@@ -87,7 +87,7 @@ DERATE_STA = sta -exit -no_init -no_splash
 memory-derate:
 	mkdir -p $(DERATE_BUILD)
 	for corner in SS FF; do \
-	  MEMORY_DERATE_CORNER=$$corner MEMORY_DERATE_WORK=$(DERATE_BUILD) $(DERATE_STA) \
+	  MEMORY_DERATE_CORNER=$$corner MEMORY_DERATE_WORK=$(DERATE_BUILD) FLOW_HOME=$(FLOW_HOME) $(DERATE_STA) \
 	    $(VERIFY_DIR)/memory_derate.tcl > $(DERATE_BUILD)/$$corner.log 2>&1; \
 	  tail -n 1 $(DERATE_BUILD)/$$corner.log; \
 	  tail -n 1 $(DERATE_BUILD)/$$corner.log | grep -q '^memory_derate: PASS' || exit 1; \
@@ -100,7 +100,7 @@ memory-derate-selftest:
 	@if cmp -s constraints/boundary.sdc $(DERATE_BUILD)/selftest/boundary.sdc; then \
 	  echo "memory-derate-selftest: FAIL the mutation did not apply"; exit 1; fi
 	for corner in SS FF; do \
-	  MEMORY_DERATE_CORNER=$$corner MEMORY_DERATE_SDC=$(DERATE_BUILD)/selftest/boundary.sdc \
+	  FLOW_HOME=$(FLOW_HOME) MEMORY_DERATE_CORNER=$$corner MEMORY_DERATE_SDC=$(DERATE_BUILD)/selftest/boundary.sdc \
 	    MEMORY_DERATE_WORK=$(DERATE_BUILD)/selftest $(DERATE_STA) $(VERIFY_DIR)/memory_derate.tcl \
 	    > $(DERATE_BUILD)/selftest/$$corner.log 2>&1; \
 	  tail -n 1 $(DERATE_BUILD)/selftest/$$corner.log; \
