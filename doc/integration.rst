@@ -126,7 +126,12 @@ the 0.072 um of the technology LEF's M7 spacing table for wires wider than
 The hand-off asks for the band to be written as a blockage in the LEF
 abstract (``views/dbf.lef``, written by ``make views``). The abstract
 obstructs M1 to M7 over the whole block, and its M7 obstruction is written as
-three rectangles, the two outer thirds and the band between them. A router at
+three rectangles, the two outer thirds and the band between them. On M3 to M6
+the obstructions leave an opening at every signal pin, on the pin's own layer
+and the layers above and below it (M3 to M5 for the M4 pins on the west and
+east edges, M4 to M6 for the M5 pins on the south edge). Each opening is the
+pin grown by 0.160 um and clipped at the die edge, so a chip router can reach
+every pin from outside the block, along its track or by a via. A router at
 the chip level reads an obstruction in a macro's LEF as metal of that macro.
 It will not route a chip wire on M7 through the band, and its checker reports a
 wire drawn there as a short or a spacing fault. The band's rectangle therefore
@@ -441,6 +446,11 @@ band. M7 obstructions must cover the band, each of M1 to M7 must carry an
 obstruction, and nothing may be on M8, M9, V7 or V8. On the abstract of ECO
 round four all 250 pins and 908 shapes match.
 
+``checks/views_pin_access.tcl`` places one instance of the abstract in a 400 x
+300 um top on the kit's full stack, off the chip's track grid, puts a net on
+every signal pin, makes the platform's tracks and runs the detailed router's
+pin access, which must find an access point for all 248 signal pins.
+
 
 Power
 =====
@@ -483,8 +493,8 @@ What was not checked
   band and the block's wires on M6, or the chip's wires on M8 and M9 above it.
 - The abstract against the GDS shape by shape. The own checks compare the
   abstract's pins, outline and obstructions with the database, and the GDS
-  only for the band and the layers above M7. Pin access under the abstract's
-  M4 and M5 obstructions was not judged.
+  only for the band and the layers above M7. Pin access is judged in a
+  small top only, not by routing a chip.
 - The memories' timing beyond their typical view, derated by 10%.
 - Test patterns. No ATPG was run, and capture with ``scan_en`` at 0 is timed
   only as the functional mode.

@@ -1312,13 +1312,18 @@ Status
 The RTL was frozen with the RTL of commit 8c99a00, after the first pass to
 GDS and sign-off called for no RTL change. The outline above is the flow's
 from then on. Later RTL changes need a reason from a report, a review or a
-failing test, given in their commit. Two have followed. Elaboration stops for
+failing test, given in their commit. Three have followed. Elaboration stops for
 LANES other than 4 and 8 (commit e8a4452), found when the planned size was
 measured, and the synthesized netlist at LANES = 4 is the same as before. The
 write crossbar's selects are registered a cycle ahead (Slots and writes),
 because the analysis of the hold buffers, clock spread and worst setup path of
 the signed-off layout found the select's broadcast on the worst setup path.
-The port behaviour and the latency are unchanged.
+The port behaviour and the latency are unchanged. A frame's settings are
+taken when its first beat is accepted at the pins (Settings, commit e5168d2),
+because a testbench run in which that beat waited in the skid buffer showed
+the next frame's register writes applied to it. FRAME_COUNT and
+STATUS.FRAME_PARITY now also change at the acceptance. Throughput and latency
+are unchanged.
 
 The implementation figures (synthesized cell and flop counts by class, the
 outline, timing at both corners, IR drop, and the throughput and latency
