@@ -53,36 +53,37 @@ pass, four do not apply). The layout started at commit a9ef1ab, whose flow
 inputs are those of 994fcb4, and the clone was moved to 994fcb4 before `make
 signoff`, which found every flow stage up to date.
 
-Release 1.1 is in progress on main and is not signed off. Main adds the write
-crossbar's selects registered a cycle early (commit f0cc175, a change after
-the RTL freeze for the worst setup path that `runs/hold-clock-analysis.rst`
-found) and, in the flow (commit 4e94479), scan chains stitched by clock branch
-and reordered by leaf after the tree, a clock tap of its own for each memory,
-and delay chains that balance the clock gates' branches against the ungated
-tree at the tree and again at global route. A development build of main was
-judged at the tree and global route (`runs/tree-and-scan.rst`): hold endpoints
-failing before the tree's repair at FF fell from 2,431 to 597 (func and shift
-alike), the tree's repair inserted 1,746 hold buffers instead of 5,582, and
-after global route the database holds 2,389 hold buffers instead of 9,899,
-with +20.3 ps of setup and +8.0 ps of hold slack on global-route parasitics.
-The same build, routed to its base layout without the ECO rounds, passed
-sign-off's equiv, rtl, routing, clocks, power and ir checks, and missed slack
-by 7.6 ps of setup and 3.2 ps of hold and electrical by 103 slew pins, the
-misses that the ECO rounds repair (release 1.0's base: -41.1 ps, -16.2 ps,
-190 pins). Its clk_core spread at SS is 86.0 ps with sign-off's extraction,
-against the 75 ps aimed for, and its clock-pin slew 49.3 ps at TT. Main has
-not been built through the ECO rounds or signed off, and the committed views
-under `views/` are still those of release 1.0, so sign-off's rebuilt check
-will hold main's layout against them until `make views-update` is run on the
-release build and its views are committed. The next steps are the clock
-spread fixes under Open items, then `make signoff` from a clean checkout of
-main and `signoff run signoff/dbf.toml --release`.
+Main is ahead of release 1.0 and is not signed off yet. It holds the flow
+work of `runs/tree-and-scan.rst` (write selects registered a cycle early,
+scan chains by clock branch and leaf, memory clock taps, balanced clock-gate
+branches) and four mends, each with a test or own check that fails before it:
 
-The RTL of commit 8c99a00 is frozen. Two changes have followed, each with its
+- A frame's settings are taken when its first beat is accepted at the pins
+  (commit e5168d2). Before, a first beat that waited in the skid buffer while
+  the output was stopped took the settings written during the wait. The bench
+  runs `accept_wait` and `accept_two` fail on the old RTL and pass now.
+- The LEF abstract leaves an opening at every signal pin on M3 to M6 (commit
+  da0a7b3). `checks/views_pin_access.tcl` fails on release 1.0's abstract
+  (DRT-0073) and passes on the same abstract with the openings, 248 pins.
+- The memories' 50 ps setup and hold checks carry the 10% derate, 55 ps
+  (commit 71b3a0a). `checks/memory_derate.tcl` fails without it.
+- The shift constraints hold the scan flops' SE pins at 1 instead of
+  `scan_en` (commit 71b3a0a), so that every register stays clocked with the
+  kit's ICG model. The placed database's check fails with the old ones
+  (11,232 unconstrained endpoints or unclocked registers in shift) and passes
+  with 0 now.
+
+A clean clone of commit 71b3a0a, the last commit that changes what the layout
+reads, is being built with `make layout NUM_CORES=10`; the table keeps release 1.0's figures until that layout signs off.
+The committed views under `views/` are still release 1.0's, so sign-off's
+rebuilt check holds a new layout against them until its views are committed.
+
+The RTL of commit 8c99a00 is frozen. Three changes have followed, each with its
 reason in the commit: elaboration stops with a message for any LANES other
 than 4 or 8 (commit e8a4452, same netlist), and the write selects above
 (commit f0cc175: the bench's 13 runs, coverage and mutants as before, 98,672
-cells after synthesis instead of 99,839). The outline of the freeze, 276.588 x
+cells after synthesis instead of 99,839), and the frame settings taken at the
+first beat's acceptance (commit e5168d2: 99,092 cells, 13,782 scan flops). The outline of the freeze, 276.588 x
 184.410 um, comes from `flow/outline.mk` and is a goal of the locked limits.
 
 ## Hand-off
@@ -97,11 +98,11 @@ outline, pins, band, supply, clocks, resets, scan and the models' limits.
 | view | file | note |
 |---|---|---|
 | layout | `build/views/dbf.gds` | M1 to M7, nothing on M8, M9 or their vias |
-| abstract | `views/dbf.lef` | CLASS BLOCK at the die size; supply pins on M7 at the north and south edges; M1 to M7 obstructed, the M7 band as a rectangle of its own |
+| abstract | `views/dbf.lef` | CLASS BLOCK at the die size; supply pins on M7 at the north and south edges; M1 to M7 obstructed, with an opening at every signal pin on its layer and the layers above and below it (M3 to M6), the M7 band as a rectangle of its own |
 | timing models | `views/dbf_SS.lib`, `views/dbf_TT.lib`, `views/dbf_FF.lib` | functional mode, one corner per session, sign-off's extraction, no driving cell; nominal arcs, the chip applies its own derates |
 | netlist | `build/views/dbf.v` | sign-off's export of the layout |
 | parasitics | `build/views/dbf_SS.spef`, `dbf_TT.spef`, `dbf_FF.spef` | sign-off's extraction (one set of RC rules serves all three) |
-| constraints | `build/views/dbf_func.sdc`, `dbf_shift.sdc` | written by the timer, self-contained, each exception with its reason |
+| constraints | `build/views/dbf_func.sdc`, `dbf_shift.sdc` | written by the timer, self-contained, each exception with its reason; shift holds each scan flop's SE pin at 1, so it can be read with the kit's Liberty (`doc/integration.rst`, Clocks) |
 | scan chains | `build/views/dbf_scan_chains.txt` | each chain from `scan_in[i]` to `scan_out[i]` with its flops' instance names in shift order and the polarity at `scan_out`, traced from the final database and compared with the flow's list; written by `make views` on main, not part of release 1.0 |
 | scripts | `Makefile`, `flow/`, `constraints/`, `signoff/` | the build from a clean checkout |
 
@@ -165,9 +166,13 @@ release 1.1.
   chip the margins to apply. Proposal: write the models with the driver's
   slew on the clock ports (`set_input_transition`), which should remove most
   of the fixed part of the difference.
-- The eight surviving mutants were each traced to a change that alters no
-  output. Sign-off's own proof gave up on them in its time limit, so they
-  count as survivors.
+- The eight surviving mutants of release 1.0 were each traced to a change that
+  alters no output. Sign-off's own proof gave up on them in its time limit, so
+  they count as survivors. On main (CI dry run of commit 1ac8995: 26 of 30, 15
+  of 20) a ninth survives: mutant 90, `alpha_q` in the classifier loaded
+  without `in_valid`. The same draw on commit 118bf12 proved it to change no
+  output; this run, beside a layout build, left the proof undecided within the
+  tool's time limit. The bars (26 of 30, 14 of 20) are met.
 
 ## Build and test
 
@@ -183,9 +188,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's own test, `signoff run signoff/dbf.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check of the RTL
-(`checks/reset_x.py`), the flow through global placement with its constraint
-and supply checks, `signoff run --early` on the placed database, and the check of
-the placed design against the floorplan and scan targets.
+(`checks/reset_x.py`), the check that the memories' setup and hold checks carry
+their 10% derate (`checks/memory_derate.tcl`), the flow through global
+placement with its constraint and supply checks (in both modes, every
+register clocked with the kit's Liberty), `signoff run --early` on the placed
+database, and the check of the placed design against the floorplan and scan
+targets.
 
 The full build and sign-off:
 
@@ -200,7 +208,9 @@ final netlist (DR-4), a scan flush of all 16 chains in the final netlist, no
 block shape on M7 inside the band, no shape on M8, M9 or their vias in the
 GDS, the SLVT share, utilization and chain lengths traced in the netlist,
 insertion delay, skew and clock-pin slew of both clocks in both modes at SS, TT
-and FF, and the abstract and the timing models against the layout. The own
+and FF, the memories' derated checks, the abstract and the timing models
+against the layout, and the pin access of every signal pin of the abstract in
+a small top. The own
 checks run whatever the verdict, and the target fails if the sign-off command
 or any own check failed. `make selftests` runs each own check on a broken
 input, where it must fail. The release is judged by `signoff run
