@@ -13,12 +13,10 @@ in ASAP7 on the reduced M1 to M7 stack. How it works is given in the
 Dapitan-DBF design specification, and its ports and registers in the
 Dapitan-DBF interface specification.
 
-Unless a figure says otherwise, it was read from ECO round four of the block,
-``build/flow/results/asap7/dbf/eco4/6_final.odb``. That database was signed off
-at commit c18095a (run record "Rebuild with the narrow grid stacks, the leaf
-siblings and the ECO rounds") and again in the one make run of commit 2bb9a73
-(run record "Rebuild of the whole target in one make run"), which gave a
-database with the same MD5 sum and the same sign-off figures. Figures marked
+Unless a figure says otherwise, it was read from ECO round four of release
+1.1, ``build/flow/results/asap7/dbf/eco4/6_final.odb``, which ``make signoff``
+built from a clean clone and signed off at commit 7492783 (run record
+"Release 1.1"). Figures marked
 "pins.tcl" were printed by ``doc/integration/pins.tcl`` from that database, and
 those marked "chains.py" by ``doc/integration/chains.py`` from the scan check's
 simulation of its final netlist. Every figure that involves the memories rests
@@ -192,8 +190,8 @@ where the current must come sideways on M6 (sign-off ir,
 ==== ================= ===============================
 rail drop in the block share of the 3% left to the chip
 ==== ================= ===============================
-VDD  19.3 mV (2.76%)   0.24%, or 1.7 mV
-VSS  17.8 mV (2.55%)   0.45%, or 3.2 mV
+VDD  19.4 mV (2.77%)   0.23%, or 1.6 mV
+VSS  17.9 mV (2.56%)   0.44%, or 3.1 mV
 ==== ================= ===============================
 
 The specification's 3% per rail applies within the block, and the chip's drop
@@ -206,17 +204,16 @@ are fed.
 Two instances abutted at the north edge, the upper one mirrored, share that
 edge, and no chip strap reaches it from the side. By symmetry no current
 crosses the shared edge, so each block is fed at its south pins alone. ``flow/ir_feed.tcl`` (``make -C flow
-ir-feed``) analyses that case with sign-off's power of each instance. On the
-development build of release 1.1 before its ECO rounds (``runs/tree-and-scan.rst``,
-77.3 mW at TT), it agrees with sign-off's ir figures to 0.1 mV with both edges
-fed, against a stated tolerance of 10%, and gives the following with the
-south pins alone.
+ir-feed``) analyses that case with sign-off's power of each instance. On release
+1.1 (77.50 mW at TT), it agrees with sign-off's ir figures to 0.1 mV with both
+edges fed, against a stated tolerance of 10%, and gives the following with
+the south pins alone.
 
 ==== ========================= ================================ ===========
 rail both edges fed            south pins only                  where
 ==== ========================= ================================ ===========
-VDD  19.5 mV (2.79%)           54.5 mV (7.79%)                  (134.352, 181.17) um
-VSS  18.0 mV (2.58%)           52.5 mV (7.50%)                  (88.992, 180.90) um
+VDD  19.4 mV (2.77%)           54.3 mV (7.76%)                  (134.352, 181.17) um
+VSS  17.9 mV (2.56%)           52.3 mV (7.48%)                  (88.992, 180.90) um
 ==== ========================= ================================ ===========
 
 Both worst points are memory clock buffers at the north edge, the first in the
@@ -225,8 +222,8 @@ height of the block and then sideways on M6. Fed at the south pins alone the
 block misses the specification's 3% by more than twice. On the M1 to M7 stack
 nothing can feed the shared north edge, since the chip has no layer above M7
 and no strap reaches that edge from the side. An abutted pair is therefore fed
-at its south pins alone and has the south-only figures above (7.79% on VDD,
-7.50% on VSS) until the grid is changed. A grid that meets 3% from one edge is
+at its south pins alone and has the south-only figures above (7.76% on VDD,
+7.48% on VSS) until the grid is changed. A grid that meets 3% from one edge is
 a change for a later release.
 
 
@@ -250,22 +247,22 @@ clock    corner flops                   memories
 -------- ------ ----------------------- -----------------
 \        \      min     max     mean    min      max
 ======== ====== ======= ======= ======= ======== ========
-clk_core SS     323.0   433.9   363.0   393.5    450.6
-clk_core TT     233.6   339.2   270.8   293.9    352.9
-clk_core FF     184.1   285.2   218.8   237.5    296.9
-clk_reg  SS     121.4   125.6   122.8   \-       \-
-clk_reg  TT     88.4    92.0    89.6    \-       \-
-clk_reg  FF     69.6    73.1    70.8    \-       \-
+clk_core SS     341.8   403.0   364.5   351.0    380.6
+clk_core TT     249.5   303.2   267.4   261.3    288.4
+clk_core FF     196.8   248.5   212.2   209.4    234.8
+clk_reg  SS     114.8   119.8   117.1   \-       \-
+clk_reg  TT     82.3    86.8    84.3    \-       \-
+clk_reg  FF     64.4    68.8    66.3    \-       \-
 ======== ====== ======= ======= ======= ======== ========
 
-``clk_core`` reaches 13,557 flops and the eight memories, ``clk_reg`` 65
+``clk_core`` reaches 13,725 flops and the eight memories, ``clk_reg`` 65
 flops. The port budgets of the constraints are counted from the clock at the
 register nearest the mean insertion delay. The registers at the ports lie
-within 32.9 ps of the mean on ``clk_core`` and 2.8 ps on ``clk_reg`` at SS
-(sign-off clocks, 223 and 60 port registers). The chip's tree should therefore
+within 38.2 ps of the mean on ``clk_core`` and 2.8 ps on ``clk_reg`` at SS
+(sign-off clocks, 356 and 60 port registers). The chip's tree should therefore
 reach the block's clock pin earlier than the flops of the DMA and the scaler by
-about the mean, 363.0 ps at SS for ``clk_core``, so that the 400 ps and 500 ps
-stream budgets hold. The clock-pin slew inside the block is at most 43.6 ps at
+about the mean, 364.5 ps at SS for ``clk_core``, so that the 400 ps and 500 ps
+stream budgets hold. The clock-pin slew inside the block is at most 46.4 ps at
 TT, against the specification's 60 ps.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` at 1
@@ -331,8 +328,8 @@ Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_reg`` flops,
 so no chain changes clock. The first stages of the synchronizers and the reset
 synchronizer flops are not scanned (four flops in each domain). Shift runs at
 100 MHz on both clocks with 4 ns budgets on the scan ports
-(``constraints/dbf_shift.sdc``). Sign-off timed the shift mode at +351.7 ps
-of setup slack at SS and +7.9 ps of hold slack at FF (sign-off slack,
+(``constraints/dbf_shift.sdc``). Sign-off timed the shift mode at +357.3 ps
+of setup slack at SS and +7.5 ps of hold slack at FF (sign-off slack,
 ``build/signoff/dbf/report.json``).
 
 Every scan flop passes its inverted output to the next scan input, so a chain
@@ -343,8 +340,8 @@ chains.py.
 =========== ======== ================ ======== ===================
 chains      clock    flops            delay    at ``scan_out``
 =========== ======== ================ ======== ===================
-0 to 13     clk_core 904 each         904      as shifted in
-14          clk_core 897              897      inverted
+0 to 13     clk_core 915 each         915      inverted
+14          clk_core 911              911      inverted
 15          clk_reg  61               61       inverted
 =========== ======== ================ ======== ===================
 
@@ -420,22 +417,22 @@ the outputs' hold. The reset pins are not compared, because their 1 ns maximum
 delay ignores clock latency while the model's check contains the
 synchronizers' clock insertion.
 
-On the models of ECO round four every port agrees (``make views-checks`` on
+On the models of release 1.1 every port agrees (``make views-checks`` on
 ``build/views`` and ``eco4/6_final.odb``). A positive difference means more
 slack in the model.
 
 ====== ============================ =========================== ===================================
 corner setup, model less flat (ps)  hold, model less flat (ps)  least margin
 ====== ============================ =========================== ===================================
-SS     -2.2 to +28.6                +1.3 to +38.2               ``out_tready`` hold, 38.2 of 41.3
-TT     -5.0 to +25.1                +3.2 to +27.8               ``out_tready`` hold, 27.8 of 34.8
-FF     -5.5 to +22.3                +4.0 to +21.3               ``out_tready`` hold, 21.3 of 31.2
+SS     -1.9 to +31.0                +2.2 to +39.9               ``prev_tvalid`` hold, 39.5 of 45.8
+TT     -5.4 to +26.2                +3.0 to +24.9               ``reg_rdata[30]`` hold, 14.2 of 23.7
+FF     -5.8 to +24.8                +1.0 to +16.6               ``reg_rdata[30]`` hold, 11.9 of 21.7
 ====== ============================ =========================== ===================================
 
-The chip should therefore allow up to 29 ps of setup and 38 ps of hold at the
+The chip should therefore allow up to 31 ps of setup and 40 ps of hold at the
 inputs at SS beyond what the models give. On the reset pins it should use the
-flat figures (964 ps of slack at SS), because the model reads them 333 ps
-(``rst_core_n``) and 98 ps (``rst_reg_n``) high.
+flat figures (982 ps and 949 ps of slack at SS), because the model reads them
+320 ps (``rst_core_n``) and 82 ps (``rst_reg_n``) high.
 
 ``checks/views_lef.py`` compares the abstract with the database and has no
 tolerance. Every terminal must be a pin with the same direction, use, layer
@@ -443,8 +440,8 @@ and box to the database unit, and the abstract may have no other pins. The
 macro must be of CLASS BLOCK, with a SIZE equal to the die and ORIGIN 0 0. VDD
 and VSS may have shapes only on M7 at the north and south edges, outside the
 band. M7 obstructions must cover the band, each of M1 to M7 must carry an
-obstruction, and nothing may be on M8, M9, V7 or V8. On the abstract of ECO
-round four all 250 pins and 908 shapes match.
+obstruction, and nothing may be on M8, M9, V7 or V8. On release 1.1's
+abstract all 250 pins and 908 shapes match.
 
 ``checks/views_pin_access.tcl`` places one instance of the abstract in a 400 x
 300 um top on the kit's full stack, off the chip's track grid, puts a net on
@@ -455,10 +452,12 @@ pin access, which must find an access point for all 248 signal pins.
 Power
 =====
 
-Sign-off measured 76.65 mW at TT on the workload (``test=workload``), a
-gate-level simulation of 43.8 us on the final netlist with sign-off's TT
-parasitics and 100% of 380,141 pins annotated. The figures come from
-``runs/signoff.csv`` and sign-off's report, ``build/signoff/dbf/report.json``.
+Sign-off measured 77.50 mW at TT on the workload (``test=workload``) for
+release 1.1, a gate-level simulation on the final netlist with sign-off's TT
+parasitics and 100% of 366,813 pins annotated (``runs/signoff.csv`` and
+sign-off's report, ``build/signoff/dbf/report.json``). The split below was
+read from release 1.0's sign-off (76.65 mW in all) and was not made again for
+release 1.1.
 
 ==================== =====
 part                 mW

@@ -27,6 +27,8 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `hand-off-views`_          views, sign-off     +19.9      0         +7.9      0           0      14,265
 `release-1.0`_             release, sign-off    +19.9      0         +7.9      0           0      14,265
 `tree-and-scan`_           base route, part    -7.6       -15.0     -3.2      0           0      13,900
+`hist-after-cut`_          RTL simulation      n/a        n/a       n/a       n/a         n/a    n/a
+`release-1.1`_             release, sign-off   +25.1      0         +7.5      0           0      13,772
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
 Area is the standard cell area without memories (10,193 um2 more). The DRC
@@ -44,6 +46,10 @@ with the same round-four database.
 The tree-and-scan record is a development build of the release 1.1 changes
 through the base layout, before any ECO round, with the slack of a part of
 sign-off (global route read +20.3 ps and +8.0 ps on its own parasitics).
+The histogram record measures, in simulation of the RTL, when the bins load
+after a line cut by a TUSER beat. Release 1.1 was built from an empty build
+folder with those changes and the mends of frame settings, memory checks,
+shift constraints and abstract, signed off and passed the release run.
 
 .. _pdn-second-pass: pdn-second-pass.rst
 .. _scan-swap-constraints: scan-swap-constraints.rst
@@ -60,5 +66,7 @@ sign-off (global route read +20.3 ps and +8.0 ps on its own parasitics).
 .. _hand-off-views: hand-off-views.rst
 .. _release-1.0: release-1.0.rst
 .. _tree-and-scan: tree-and-scan.rst
+.. _hist-after-cut: hist-after-cut.rst
+.. _release-1.1: release-1.1.rst
 .. _second-placement: second-placement.rst
 .. _third-placement: third-placement.rst
