@@ -105,6 +105,13 @@ wire length (um)                               749,862      791,812
 layout time (``make layout``)                  3 h 57 min   3 h 23 min
 =============================================  ===========  ===========
 
+The chains change clock branch 37 times (15 from the ungated tree into a
+gated branch, 22 between two gated ones; release 1.0: 2,125). The reorder
+after the tree (``build/flow/reports/asap7/dbf/base/scan_reorder.txt``) took
+the hops within one leaf from 9,086 to 12,620 and those to another leaf of
+the same branch from 4,643 to 1,109, and the scan wire from 28,109 to 26,434
+um.
+
 Sign-off on the base layout (``-D variant=base --only
 parasitics,slack,electrical,clocks,routing``) read -14.2 ps of setup (9
 endpoints, the output's read pointer into ``out_tdata``) and -9.7 ps of hold
