@@ -198,11 +198,12 @@ specification, and the last column names the test or run that must show it.
        aligned again at each output frame start.
      - Protocol run.
 
-Results after the first full pass
-=================================
+Results on release 1.1
+======================
 
-The runs named in the last column that need the routed design were made in the
-first full pass to GDS and sign-off (see its run record).
+The runs named in the last column that need the routed design were made on
+release 1.1's layout (ECO round four of the build from commit 71b3a0a), by
+``make signoff`` and the sign-off command (release 1.1 run record).
 
 .. list-table::
    :header-rows: 1
@@ -213,39 +214,22 @@ first full pass to GDS and sign-off (see its run record).
    * - DR-4
      - The four-state reset simulation (``checks/reset_x.py``) finds no
        unknown handshake output during or after reset, on the RTL and on the
-       final netlist. Gate-level simulation of the final netlist passes every
-       bench run from three random starts and from all ones.
+       final netlist. Sign-off's gate-level simulation passes all eleven bench
+       runs on the synthesized and on the final netlist, each from three
+       random starts and from all ones.
    * - DR-9
      - Sign-off's drop analysis, fed only at the north and south M7 pins,
-       gives 17.3 mV (2.47%) on VDD and 16.1 mV on VSS at 76.9 mW, under the
-       21 mV limit. The drop is largest in the band, where no M7 strap runs.
+       gives 19.4 mV (2.77%) on VDD and 17.9 mV (2.56%) on VSS at 77.50 mW,
+       under the 21 mV limit. Both worst points are at a memory clock buffer
+       near the north edge in the band, where no M7 strap runs. Fed at the
+       south pins alone, as in a pair abutted at the north edge, the drop is
+       7.76% on VDD and 7.48% on VSS (``make -C flow ir-feed``), a listed miss
+       of the Dapitan-DBF integration notes, Supply.
    * - DR-10
      - Sign-off's timing, constraint and crossing checks pass in ``func`` on
        the register port and its crossing.
    * - DR-11
-     - The tree, hold and repair cells came to about 7,950 (823 tree buffers,
-       8 memory clock buffers, 7,020 hold buffers and about 100 others),
-       within the 9,000 budgeted.
-
-The rebuild from a clean checkout, with the synthesis that keeps register
-names, repeated these runs on its own layout. The reset simulation and the
-gate-level simulation pass again (DR-4). The drop is 17.4 mV (2.49%) on VDD and
-16.9 mV (2.41%) on VSS at 77.2 mW (DR-9). The crossing and constraint checks pass
-(DR-10). Counted in that layout's database, the tree, hold and repair cells
-come to 9,086 (835 tree buffers, 8 memory clock buffers, 7,951 hold buffers
-and 292 repair cells), over the 9,000 (DR-11). An earlier version of this
-paragraph gave about 7,500, from the repair steps' own messages (6,539 hold
-buffers inserted), which count fewer hold buffers than the database holds.
-
-The rebuild with the narrow grid stacks and the ECO rounds repeated them
-again on the layout of ECO round four. The reset simulation of the final
-netlist passes, and so does sign-off's gate-level simulation (DR-4).
-The drop is 19.3 mV (2.76%) on VDD and 17.8 mV (2.55%) on VSS at 76.7 mW (DR-9). The crossing and constraint checks pass
-(DR-10). The tree, hold and repair cells come to 11,287 (824 tree buffers,
-8 memory clock buffers, 4 leaf siblings, 10,243 hold buffers and 208 repair
-cells after the tree), over the 9,000 (DR-11): the base layout already had
-9,899 hold buffers, and the ECO rounds added 344 more.
-
-The rebuild of the whole target in one make run, at commit 2bb9a73, gave the
-same round-four database (the same MD5 sum), so these figures stand for it
-too.
+     - The tree, hold and repair cells come to 3,287, counted in the database
+       (829 tree buffers, 8 memory clock buffers and 8 taps, 3 leaf siblings,
+       2 clock-gate delay buffers, 2,196 hold buffers and 241 repair cells
+       after the tree), within the 9,000 budgeted.

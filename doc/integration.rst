@@ -7,7 +7,7 @@ takes the current frame and the previous cleaned frame as AXI4-Stream inputs
 from a DMA on its west side, and hands the cleaned frame to the scaler on its
 east side at two pixels per cycle on ``clk_core`` (1.0 GHz). A four-phase
 register port on ``clk_reg`` (100 MHz) sets it up. Inside are seven 256x128
-line buffers and one 128x64 statistics memory, and 108,269 placed standard
+line buffers and one 128x64 statistics memory, and 99,751 placed standard
 cells (``checks/layout_figures.tcl``). It is delivered as one flat hard block
 in ASAP7 on the reduced M1 to M7 stack. How it works is given in the
 Dapitan-DBF design specification, and its ports and registers in the
@@ -180,7 +180,7 @@ M7     north to south 0.544 at 2.176 (25%)         outer thirds, die edge to die
 The memories' M4 supply pins are connected from M5. The M2 to M5 via stacks
 are two cuts wide.
 
-Sign-off's static IR analysis of the workload's power (76.7 mW at TT, whose
+Sign-off's static IR analysis of the workload's power (77.50 mW at TT, whose
 supply is 0.7 V in the kit's Liberty), with ideal supplies at all VDD and VSS
 pin shapes on M7, gives the following worst drops. Both worst points are at a
 memory clock buffer at x = 134.352 um near the north edge, inside the band
@@ -239,8 +239,8 @@ Each clock enters at its pin on the south edge and drives a tree of its own
 inside the block. The insertion delays from the pin to the register clock pins
 are given below in ps, for the chip's tree balancing. They come from
 ``checks/clock_tree.tcl`` on sign-off's extracted parasitics of the signed-off
-database (``build/checks-layout/clock_tree.tsv``, the run record of the one
-make run and the README), and they are the same in both modes.
+database (``build/checks-layout/clock_tree.tsv``, the release 1.1 run record and
+the README), and they are the same in both modes.
 
 ======== ====== ======= ======= ======= ======== ========
 clock    corner flops                   memories
@@ -258,7 +258,7 @@ clk_reg  FF     64.4    68.8    66.3    \-       \-
 ``clk_core`` reaches 13,725 flops and the eight memories, ``clk_reg`` 65
 flops. The port budgets of the constraints are counted from the clock at the
 register nearest the mean insertion delay. The registers at the ports lie
-within 38.2 ps of the mean on ``clk_core`` and 2.8 ps on ``clk_reg`` at SS
+within 38.4 ps of the mean on ``clk_core`` and 2.8 ps on ``clk_reg`` at SS
 (sign-off clocks, 356 and 60 port registers). The chip's tree should therefore
 reach the block's clock pin earlier than the flops of the DMA and the scaler by
 about the mean, 364.5 ps at SS for ``clk_core``, so that the 400 ps and 500 ps
@@ -456,40 +456,45 @@ Sign-off measured 77.50 mW at TT on the workload (``test=workload``) for
 release 1.1, a gate-level simulation on the final netlist with sign-off's TT
 parasitics and 100% of 366,813 pins annotated (``runs/signoff.csv`` and
 sign-off's report, ``build/signoff/dbf/report.json``). The split below was
-read from release 1.0's sign-off (76.65 mW in all) and was not made again for
-release 1.1.
+made from sign-off's power of each instance (``power/instances.tsv`` of the
+sign-off folder) by ``runs/analysis/power_split.py``, which takes as the clock
+network every buffer and clock gate reached from the clock pins through its
+clock input in the final netlist (854 cells: tree buffers, memory clock
+buffers and taps, leaf siblings, clock-gate delay buffers and the four clock
+gates).
 
-==================== =====
-part                 mW
-==================== =====
-clock network        6.62
-flops                11.29
-combinational logic  12.33
-memories             46.41
-total                76.65
-==================== =====
+==================== ===== =====
+part                 cells mW
+==================== ===== =====
+clock network        854   6.75
+flops                13790 11.41
+combinational logic  85107 12.93
+memories             8     46.41
+total                      77.50
+==================== ===== =====
 
 Of the memories' 46.41 mW, 20.71 mW is what their Liberty gives on the
 workload, and 25.70 mW is the specification's full-access figure
 (7 x 3.5 + 1.2 mW), which sign-off adds to each instance. The two may count
 part of the same access power twice, so the memory share is an estimate that
-is more likely high than low. From Liberty alone the power is 37.87 mW
-internal, 11.94 mW switching and 1.15 mW leakage. The activity comes from a
+is more likely high than low. From Liberty alone the power is 38.14 mW
+internal, 12.52 mW switching and 1.15 mW leakage. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 
 What was not checked
 ====================
 
-- The drop with the chip's real straps and feeds, and with two instances
-  abutted at the north edge.
+- The drop with the chip's real straps and feeds. Two instances abutted at
+  the north edge are analysed only as one block fed at its south pins alone
+  (`Supply`_).
 - Electromigration. The ASAP7 kit gives no current limits.
 - The timing of the block inside the chip, and the models against a flat
   timing of the chip.
 - Hold at the chip level with the chip's clock tree, and the chip's
   balancing of the insertion delays above.
 - Signal integrity and noise, in the block and between the chip's bus in the
-  band and the block's wires on M6, or the chip's wires on M8 and M9 above it.
+  band and the block's wires on M6.
 - The abstract against the GDS shape by shape. The own checks compare the
   abstract's pins, outline and obstructions with the database, and the GDS
   only for the band and the layers above M7. Pin access is judged in a

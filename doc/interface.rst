@@ -255,7 +255,7 @@ of the last strip it expects the next frame start.
 The first frame after a start has no previous cleaned frame. Software sets
 PREV_ABSENT = 1 for it. A frame with PREV_ABSENT = 1 uses no prev beat and
 blends nothing, and its output does not wait for ``prev_*``. Once
-FRAME_COUNT shows that the frame has started (its settings are then loaded),
+FRAME_COUNT shows that the frame has started (its settings are then taken),
 software writes PREV_ABSENT = 0 for the next frame and starts the prev DMA at
 the first frame's cleaned output.
 

@@ -125,7 +125,7 @@ The distances below use that outline where they give a number.
 
 The seven line buffers stand in a row along the north edge, unrotated, so that
 their M4 pins keep to the tracks. Each macro has all its pins on one long side,
-so we place them in facing pairs (MY beside R0) across three shared pin
+so they stand in facing pairs (MY beside R0) across three shared pin
 channels of about 10 um, and the seventh, at the east end, faces east into a
 channel of its own. The three pairs and the seventh stand back to back with no
 gap, so that no sliver of row is left between them. The read data pins
@@ -349,7 +349,7 @@ The schedule works in two-cycle slots that start on the even cycles of a
 free-running phase bit, one slot per word. Every line buffer is read only in the
 even cycle of a slot and written only in an odd cycle, so no buffer ever sees a
 read and a write in one cycle and none needs read-during-write behaviour. The
-read data is registered in the cycle after the read, because we do not rely on
+read data is registered in the cycle after the read, because the design does not rely on
 the macro holding ``rdata``.
 
 In each slot the buffer holding the oldest line is read at the slot's word for
@@ -679,7 +679,7 @@ indexA = indexB = min(QP, 51). All three are 0 for QP below 16, and tC0 is also
      - 15
      - 17
 
-The tables are written for 8-bit samples, and our samples have 10 bits, so the
+The tables are written for 8-bit samples, and the block's samples have 10 bits, so the
 register bank scales them once per frame at the shadow load::
 
     A = alpha' << 2        (at most 1020, 10 bits)
@@ -1177,7 +1177,7 @@ That is 237,568 bits in all. The macros' read data arrives 218 ps after the
 clock and their setup and hold are 50 ps each, from the typical view only, so
 these are estimates and sign-off derates them by 10%. The kit has no model of
 fakeram7_128x64 and its fakeram_256x128 model ORs each write into the old word,
-so the testbench uses our own models of both.
+so the testbench uses the project's own models of both.
 
 Power grid
 ----------
@@ -1224,7 +1224,7 @@ The memories have about 1,040 inputs (7 x 138 on the line buffers, 73 on the
 statistics memory). Their typical view asks for 50 ps of hold, 55 ps with the
 derate, and after the delay of the paths themselves about 33 ps must be added at FF, which
 takes three to five hold cells per input, or 3,100 to 5,200 cells. With the
-hold repairs of ``shift`` mode and the clock tree itself we budget 9,000 cells,
+hold repairs of ``shift`` mode and the clock tree itself the budget is 9,000 cells,
 and each macro pin channel keeps room for them. These are estimates.
 
 Cells by unit
@@ -1233,7 +1233,8 @@ Cells by unit
 The architecture plan estimated about 45,000 cells for the units and 9,000
 for the clock tree, hold and repair cells, near the requirement's estimate
 of about 50,000 placed cells. Synthesized in ASAP7 with the flow's
-own script, but with the hierarchy kept, the units at LANES = 4 come to:
+own script, but with the hierarchy kept, the units at LANES = 4 of the
+frozen RTL (commit 8c99a00, size-by-unit run record) come to:
 
 .. list-table::
    :header-rows: 1
@@ -1285,9 +1286,11 @@ own script, but with the hierarchy kept, the units at LANES = 4 come to:
 
 Each unit is mapped on its own here, so constants and unused outputs do not
 cross its ports, and its ports are buffered separately. The sum is therefore
-about 10% above the synthesis of the flattened block, which gives 99,839
-cells and 13,622 flops. The planned size is thus about 100,000 cells after
-synthesis and about 110,000 placed, with the tree, hold and repair cells. The
+about 10% above the synthesis of the flattened block, which gave 99,839
+cells and 13,622 flops for that RTL and gives 99,084 cells for the RTL of
+release 1.1. The planned size is thus about 100,000 cells after synthesis
+and about 110,000 placed, with the tree, hold and repair cells; release 1.1
+has 99,751 placed. The
 requirement's estimate of about 50,000 placed cells is not met. The line
 store (26,000 cells over its plan) and the vertical filter (21,600 over) account for
 about three quarters of the difference, and the classifier (8,900 over) and

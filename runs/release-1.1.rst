@@ -184,6 +184,24 @@ timing as it was.
 and 54.3 mV (7.76%) on VDD and 52.3 mV (7.48%) on VSS with the south pins
 alone, the case of an abutted pair (integration notes, Supply).
 
-Not compared: the GDS against release 1.0's, and the power split by part
-(only the total was read).
+Power by part, made afterwards from the release run's folder (clone at
+commit 798fdec) with ``runs/analysis/power_split.py build/views/dbf.v
+build/signoff/dbf/power/instances.tsv --memory-extra-mw 25.70``. The clock
+network is traced from the clock pins through buffers and clock gates in the
+final netlist; the 169,301 taps, fillers and decaps are in the table at 0 mW
+and not in the netlist::
+
+    part                 cells    internal  switching  leakage   total (mW)
+    clock network            854      2.98       3.77     0.00      6.75
+    flops                  13790     10.68       0.69     0.04     11.41
+    combinational logic    85107      4.92       7.93     0.07     12.93
+    memories                   8     19.56       0.11     1.03     20.71
+    from Liberty                     38.14      12.52     1.15     51.80
+    memories, added                                                25.70
+    total                                                          77.50
+
+The script stops with "FAIL: no clock cell found from clk_core or clk_reg"
+on the netlist cut to its first 5 MB.
+
+Not compared: the GDS against release 1.0's.
 
