@@ -223,8 +223,12 @@ block misses the specification's 3% by more than twice. On the M1 to M7 stack
 nothing can feed the shared north edge, since the chip has no layer above M7
 and no strap reaches that edge from the side. An abutted pair is therefore fed
 at its south pins alone and has the south-only figures above (7.76% on VDD,
-7.48% on VSS) until the grid is changed. A grid that meets 3% from one edge is
-a change for a later release.
+7.48% on VSS). A denser grid does not mend it. Fed from the south, the block
+needs about three times the M5 to M7 strap metal to meet 3%, and with every
+M5, M6 and M7 track given to the supply it still drops 4.00% on VDD and 3.87%
+on VSS (run record "Supply of an abutted pair"). Two abutted instances
+therefore need either a supply channel between them, fed by the chip, or a
+drop limit above 3% per rail.
 
 
 Clocks

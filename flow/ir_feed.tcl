@@ -33,6 +33,33 @@ define_corners typical
 read_liberty -corner typical $units_library
 read_db $::env(IR_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# What-if grids: IR_LAYER_SCALE (say "M5=0.5 M7=0.5") scales a layer's resistance from setRC.tcl,
+# which is what a grid with that much more metal on the layer would give.
+if {[info exists ::env(IR_LAYER_SCALE)] && $::env(IR_LAYER_SCALE) ne ""} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set rc_lines [split [read $file] \n]
+  close $file
+  foreach item $::env(IR_LAYER_SCALE) {
+    if {![regexp {^(M[0-9]|V[0-9])=([0-9]*\.?[0-9]+)$} $item -> scaled factor]} {
+      fail "IR_LAYER_SCALE item $item is not LAYER=FACTOR"
+    }
+    set found 0
+    foreach line $rc_lines {
+      if {[regexp "^set_layer_rc -layer $scaled -resistance (\\S+) -capacitance (\\S+)" $line -> r c]} {
+        set_layer_rc -layer $scaled -resistance [expr {$r * $factor}] -capacitance $c
+        set found 1
+      } elseif {[regexp "^set_layer_rc -via $scaled -resistance (\\S+)" $line -> r]} {
+        set_layer_rc -via $scaled -resistance [expr {$r * $factor}]
+        set found 1
+      }
+    }
+    if {!$found} {
+      fail "IR_LAYER_SCALE names $scaled, which setRC.tcl does not set"
+    }
+    puts "ir_feed: $scaled resistance scaled by $factor"
+  }
+}
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {

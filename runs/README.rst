@@ -29,6 +29,7 @@ run                        stage reached       WNS (ps)   TNS (ps)  hold(ps)  ov
 `tree-and-scan`_           base route, part    -7.6       -15.0     -3.2      0           0      13,900
 `hist-after-cut`_          RTL simulation      n/a        n/a       n/a       n/a         n/a    n/a
 `release-1.1`_             release, sign-off   +25.1      0         +7.5      0           0      13,772
+`abutted-supply`_          analysis, IR        n/a        n/a       n/a       n/a         n/a    13,772
 =========================  ==================  =========  ========  ========  ==========  =====  =============
 
 Area is the standard cell area without memories (10,193 um2 more). The DRC
@@ -50,6 +51,9 @@ The histogram record measures, in simulation of the RTL, when the bins load
 after a line cut by a TUSER beat. Release 1.1 was built from an empty build
 folder with those changes and the mends of frame settings, memory checks,
 shift constraints and abstract, signed off and passed the release run.
+The abutted-supply record reads release 1.1's drop fed from the south alone
+with the grid layers' resistance scaled, to size the grid an abutted pair
+would need.
 
 .. _pdn-second-pass: pdn-second-pass.rst
 .. _scan-swap-constraints: scan-swap-constraints.rst
@@ -68,5 +72,6 @@ shift constraints and abstract, signed off and passed the release run.
 .. _tree-and-scan: tree-and-scan.rst
 .. _hist-after-cut: hist-after-cut.rst
 .. _release-1.1: release-1.1.rst
+.. _abutted-supply: abutted-supply.rst
 .. _second-placement: second-placement.rst
 .. _third-placement: third-placement.rst

@@ -139,9 +139,12 @@ the development build is no longer the limit.
   the whole height, and sideways on M6 inside the band. On the M1 to M7
   stack nothing can feed the shared north edge (no chip layer above M7, no
   strap reaching it from the side), so an abutted pair has the south-only
-  figures until the grid is changed. Proposal for a later release: a grid that
-  meets 3% from the south edge, with wider or denser M6 and M7 straps in
-  the north half; its size is not yet estimated.
+  figures. No grid on M1 to M7 mends it: fed from the south, 3% needs about
+  three times the M5 to M7 strap metal, and a grid of every M5, M6 and M7
+  track still drops 4.00% on VDD (`runs/abutted-supply.rst`). The
+  requirements' north abutment, feed at the north and south edges and 3% per
+  rail cannot all hold for an abutted pair. The pair needs a supply channel
+  at the shared edge or a drop limit above 3% from the requirements.
 - Placed cells: about twice the requirement's estimate of 50,000. The planned
   size is corrected to about 100,000 cells after synthesis and 110,000 placed
   (`runs/size-by-unit.rst`). No function is to be cut to meet the estimate.
