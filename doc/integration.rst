@@ -423,20 +423,38 @@ synchronizers' clock insertion.
 
 On the models of release 1.1 every port agrees (``make views-checks`` on
 ``build/views`` and ``eco4/6_final.odb``). A positive difference means more
-slack in the model.
+slack in the model. By port direction (``runs/analysis/model_margins.py`` on
+the check's table):
 
-====== ============================ =========================== ===================================
-corner setup, model less flat (ps)  hold, model less flat (ps)  least margin
-====== ============================ =========================== ===================================
-SS     -1.9 to +31.0                +2.2 to +39.9               ``prev_tvalid`` hold, 39.5 of 45.8
-TT     -5.4 to +26.2                +3.0 to +24.9               ``reg_rdata[30]`` hold, 14.2 of 23.7
-FF     -5.8 to +24.8                +1.0 to +16.6               ``reg_rdata[30]`` hold, 11.9 of 21.7
-====== ============================ =========================== ===================================
+====== ========= ==================== ==================== ======================
+corner ports     setup, model less    hold, model less     largest at
+                 flat (ps)            flat (ps)
+====== ========= ==================== ==================== ======================
+SS     inputs    +0.5 to +31.0        +9.1 to +39.9        ``cur_tuser`` setup,
+                                                           ``scan_in[1]`` hold
+SS     outputs   -2.0 to +12.6        +2.2 to +16.8        ``cur_tready`` setup,
+                                                           ``out_tdata[26]`` hold
+TT     inputs    +4.5 to +26.2        +3.0 to +24.9        ``cur_tvalid`` setup,
+                                                           ``scan_in[1]`` hold
+TT     outputs   -5.4 to +3.9         +4.9 to +16.6        ``cur_tready`` setup,
+                                                           ``out_tdata[26]`` hold
+FF     inputs    +4.4 to +24.8        +1.0 to +16.6        ``cur_tvalid``
+FF     outputs   -5.8 to -1.0         +5.6 to +15.6        ``out_tdata[26]`` hold
+====== ========= ==================== ==================== ======================
 
-The chip should therefore allow up to 31 ps of setup and 40 ps of hold at the
-inputs at SS beyond what the models give. On the reset pins it should use the
-flat figures (982 ps and 949 ps of slack at SS), because the model reads them
-320 ps (``rst_core_n``) and 82 ps (``rst_reg_n``) high.
+The least margin against the tolerance is 39.5 of 45.8 ps (``prev_tvalid``
+hold) at SS, and 11.9 of 21.7 ps (``reg_rdata[30]`` hold) at FF. The chip
+should therefore allow, beyond what the models give, up to 31 ps of setup and
+40 ps of hold at the inputs and 13 ps of setup and 17 ps of hold at the
+outputs at SS, and up to 25 ps of setup and 17 ps of hold at the inputs and
+16 ps of hold at the outputs at FF. On the reset pins it should use the flat
+figures (982 ps and 949 ps of slack at SS), because the model reads them 320
+ps (``rst_core_n``) and 82 ps (``rst_reg_n``) high.
+
+The derate part cannot be put into the models by shifting their values. Each
+input's setup and hold values could be raised by the difference port by port,
+but each output has one clock-to-output table for both checks, and its setup
+wants it longer while its hold wants it shorter.
 
 ``checks/views_lef.py`` compares the abstract with the database and has no
 tolerance. Every terminal must be a pin with the same direction, use, layer

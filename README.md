@@ -150,11 +150,12 @@ the development build is no longer the limit.
   (`runs/size-by-unit.rst`). No function is to be cut to meet the estimate.
 - Timing models: their arcs are nominal, because `write_timing_model` leaves
   the derates out, so at SS they give the inputs up to 31.0 ps of setup and
-  39.9 ps of hold more than the flat block, and the reset pins 320 ps more.
-  Every clock arc starts from an ideal edge. The integration notes give the
-  chip the margins to apply. Proposal: write the models with the driver's
-  slew on the clock ports (`set_input_transition`), which should remove most
-  of the fixed part of the difference.
+  39.9 ps of hold more than the flat block, the outputs up to 12.6 ps and
+  16.8 ps, and the reset pins 320 ps more. Without derates on either side
+  the inputs agree within 12 ps at SS, so the derates are most of it. The
+  integration notes give the chip the margins to apply, by corner and port
+  direction. Shifting the models' values would not mend it, because each
+  output has one clock-to-output table for setup and hold.
 - The eight surviving mutants of release 1.1's sign-off are release 1.0's,
   each traced then to a change that alters no output. Sign-off's own proof
   gave up on them in its time limit, so they count as survivors. A CI dry run
