@@ -7,10 +7,10 @@ VIEW_CHECKS_INPUT ?= build/views
 VIEW_CHECKS_DB ?= build/flow/results/asap7/dbf/eco4/6_final.odb
 VIEW_CHECKS_LEF ?= $(VIEW_CHECKS_INPUT)/dbf.lef
 VIEW_CHECKS_CHAINS ?= build/flow/results/asap7/dbf/base/scan_chains_cts.txt
-# The pin-access top is routed on the kit's full stack, as the chip is, so these are the kit's own
-# technology LEF and tracks, not the M1-M7 platform's in build/flow/platform.
-VIEW_CHECKS_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-VIEW_CHECKS_TRACKS ?= $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+# The pin-access top has the chip's M1-M7 stack: the technology LEF and tracks of the flow's
+# reduced platform.
+VIEW_CHECKS_TECH_LEF ?= $(VIEW_CHECKS_ROOT)/build/flow/platform/asap7/lef/asap7_tech_1x_201209.lef
+VIEW_CHECKS_TRACKS ?= $(VIEW_CHECKS_ROOT)/build/flow/platform/asap7/openRoad/make_tracks.tcl
 VIEW_CHECKS_THREADS ?= 2
 # A session that runs longer than this is stopped and its corner fails.
 VIEW_CHECKS_TIMEOUT ?= 900

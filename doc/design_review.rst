@@ -218,8 +218,9 @@ release 1.1's layout (ECO round four of the build from commit 71b3a0a), by
        runs on the synthesized and on the final netlist, each from three
        random starts and from all ones.
    * - DR-9
-     - Sign-off's drop analysis, fed only at the north and south M7 pins,
-       gives 19.4 mV (2.77%) on VDD and 17.9 mV (2.56%) on VSS at 77.50 mW,
+     - The grid as built has straps of 23% on M5, 25% on M6 and 25% on M7
+       per rail. Sign-off's drop analysis, fed only at the north and south M7
+       pins, gives 19.4 mV (2.77%) on VDD and 17.9 mV (2.56%) on VSS at 77.50 mW,
        under the 21 mV limit. Both worst points are at a memory clock buffer
        near the north edge in the band, where no M7 strap runs. Fed at the
        south pins alone, as in a pair abutted at the north edge, the drop is

@@ -32,7 +32,7 @@ The block
    * - Item
      - Value
    * - Die
-     - 276.588 x 184.410 um (51,005 um\ :sup:`2`), origin at its south-west
+     - 276.588 x 184.410 um (51,005.6 um\ :sup:`2`), origin at its south-west
        corner
    * - Core
      - 272.268 x 180.090 um, 2.160 um inside the die on all four sides
@@ -99,10 +99,11 @@ instances line up, VDD against VDD and VSS against VSS.
 Inside the north edge lie the macro row and the ends of the M7 supply straps.
 The statistics memory ends 2.970 um and the line buffers 3.210 um below the
 edge. Apart from the M7 straps, which run to the edge and end in the supply
-pins, all wires and vias of the block keep at least 2.137 um from it (an M5
-strap). The nearest signal wire is 2.146 um away (M3) and the nearest standard
-cell 2.160 um (pins.tcl). Two abutted instances therefore have about 4.3 um
-between their shapes on M1 to M6, and touch only with their M7 straps of the
+pins, all wires and vias of the block keep at least 2.101 um from it (an M3
+signal wire, with an M2 wire at 2.106 um). The nearest supply shape below M7
+is 2.137 um away (an M5 strap) and the nearest standard cell 2.160 um
+(pins.tcl). Two abutted instances therefore have about 4.2 um between their
+shapes on M1 to M6, and touch only with their M7 straps of the
 same net.
 
 
@@ -459,14 +460,16 @@ wants it longer while its hold wants it shorter.
 ``checks/views_lef.py`` compares the abstract with the database and has no
 tolerance. Every terminal must be a pin with the same direction, use, layer
 and box to the database unit, and the abstract may have no other pins. The
-macro must be of CLASS BLOCK, with a SIZE equal to the die and ORIGIN 0 0. VDD
+macro must be of CLASS BLOCK, with a SIZE equal to the die and its origin at
+0 0 (the abstract states no ORIGIN, so the default of 0 0 applies). VDD
 and VSS may have shapes only on M7 at the north and south edges, outside the
 band. M7 obstructions must cover the band, each of M1 to M7 must carry an
 obstruction, and nothing may be on M8, M9, V7 or V8. On release 1.1's
 abstract all 250 pins and 908 shapes match.
 
 ``checks/views_pin_access.tcl`` places one instance of the abstract in a 400 x
-300 um top on the kit's full stack, off the chip's track grid, puts a net on
+300 um top on the reduced M1 to M7 stack of the flow's platform, off the
+chip's track grid, puts a net on
 every signal pin, makes the platform's tracks and runs the detailed router's
 pin access, which must find an access point for all 248 signal pins.
 
@@ -518,8 +521,8 @@ What was not checked
 - Signal integrity and noise, in the block and between the chip's bus in the
   band and the block's wires on M6.
 - The abstract against the GDS shape by shape. The own checks compare the
-  abstract's pins, outline and obstructions with the database, and the GDS
-  only for the band and the layers above M7. Pin access is judged in a
+  abstract's pins, outline and obstructions with the database, check the
+  band in the database, and read the GDS only for the layers above M7. Pin access is judged in a
   small top only, not by routing a chip.
 - The memories' timing beyond their typical view, derated by 10%.
 - Test patterns. No ATPG was run, and capture with ``scan_en`` at 0 is timed

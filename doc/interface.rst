@@ -166,8 +166,10 @@ Ports
      - both
      - Scan chain outputs.
 
-Every output is driven straight from a flop. Every stream input goes into a
-flop first, with nothing in between but that flop's D mux. The register port's
+Every output is driven from a flop through buffers and inverters only, or is
+constant. Every stream input goes into a
+flop first, with nothing in between but that flop's D mux (and, in the
+layout, buffers). The register port's
 inputs are captured in clk_reg flops.
 
 

@@ -117,7 +117,7 @@ utilization and aspect ratio, and it is fixed from the RTL freeze on:
    * - Utilization, cells and macros over the core
      - 48%
    * - Die
-     - 276.588 x 184.410 um (51,005 um\ :sup:`2`)
+     - 276.588 x 184.410 um (51,005.6 um\ :sup:`2`)
    * - Core
      - 272.268 x 180.090 um, 2.16 um inside the die
 
@@ -228,9 +228,10 @@ them is an estimate. TT is used for power and IR drop.
    * - ``scan_*`` in ``shift``
      - 4 ns each way at 10 ns
 
-Every output port is driven straight from a flop, and every stream input is
+Every output port is driven from a flop through buffers and inverters only,
+or is constant, and every stream input is
 captured in a flop (the skid buffer) with nothing but the flop's own D mux in
-between. The register port's fields are captured in clk_reg flops, and
+between (and, in the layout, buffers). The register port's fields are captured in clk_reg flops, and
 ``reg_ack`` and ``reg_rdata`` come from clk_reg flops, so the 4 ns budgets
 start and end on clk_reg registers.
 
@@ -1083,7 +1084,7 @@ flops, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the clk_core
 flops and chain 15 the clk_reg flops, so no chain changes clock. The clk_core
 domain may therefore hold at most 15,000 flops, which is what the write-back
 rule of the line store was changed for (see `Slots and writes`_). The clk_reg
-domain holds about 85 flops (the captured request fields, the read data, the
+domain holds 65 flops (the captured request fields, the read data, the
 port state and the second synchronizer stage), so chain 15 is short. In the
 RTL ``scan_in`` is unused and ``scan_out`` is tied to 0.
 
@@ -1209,13 +1210,14 @@ Every figure in the table below rests on that estimate.
      - 5 mV
    * - total
      - 19 mV, 2 mV below the limit
-   * - strap shares per rail
+   * - strap shares per rail, planned
      - M7 about 30% and M5 about 23% of their tracks in the outer thirds, M6
        about 20%
 
-That leaves about 40% of the outer M7 and half of M5 for signals. The grid
-starts from these shares and is trimmed from the flow's IR analysis on the
-placed design, before routing.
+The grid started from these shares and was trimmed from the flow's IR
+analysis on the placed design, before routing. As built it has 23% on M5,
+25% on M6 and 25% on M7 per rail (the integration notes give the straps),
+which leaves half of the outer M7 and about half of M5 for signals.
 
 Hold and tree cells
 -------------------

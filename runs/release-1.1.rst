@@ -203,5 +203,23 @@ and not in the netlist::
 The script stops with "FAIL: no clock cell found from clk_core or clk_reg"
 on the netlist cut to its first 5 MB.
 
+``doc/integration/pins.tcl`` on the same round-four database, read
+afterwards, gives the nearest block shapes to the north edge below M7: an M3
+signal wire at 2.101 um, an M2 signal wire at 2.106 um, an M5 strap at 2.137
+um, and standard cells at 2.160 um::
+
+    pins: nearest signal shape on M2 to the north edge: 2.106 um
+    pins: nearest signal shape on M3 to the north edge: 2.101 um
+    pins: nearest supply shape on M5 to the north edge: 2.137 um
+    pins: nearest standard cell to the north edge: 2.160 um
+
+The pin-access check, moved to the flow's M1 to M7 platform (its technology
+LEF and tracks, 15 layers against the kit's 21), passes on release 1.1's
+abstract, ``views/dbf.lef``, and its self-test still fails the abstract
+without openings::
+
+    views_pin_access: PASS 248 signal pins of 250 pins accessed, 1240 access points, in 1.4 s
+    views_pin_access: FAIL [ERROR DRT-0073] No access point for u_dbf/clk_core (dbf).
+
 Not compared: the GDS against release 1.0's.
 

@@ -85,7 +85,7 @@ layout is left unused.
 The RTL of commit 8c99a00 is frozen. Three changes have followed, each with its
 reason in the commit: elaboration stops with a message for any LANES other
 than 4 or 8 (commit e8a4452, same netlist), and the write selects above
-(commit f0cc175: the bench's 13 runs, coverage and mutants as before, 98,672
+(commit f0cc175: the bench's nine runs, coverage and mutants as before, 98,672
 cells after synthesis instead of 99,839), and the frame settings taken at the
 first beat's acceptance (commit e5168d2: the bench's runs and two new ones
 pass, 99,084 cells after synthesis, 13,782 scan flops). The outline of the
