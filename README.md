@@ -54,6 +54,11 @@ PASS** (29 checks pass, the rest do not apply, `signoff/pending` is empty) and
 every own check. Its recorded figures were committed as 798fdec, where
 `signoff run signoff/dbf.toml --release` ended **SIGNOFF PASS** as well (30
 checks pass, four do not apply).
+The commits on main after release 1.1 change documents, run records and
+analysis scripts, add a what-if option to `flow/ir_feed.tcl` and move the
+pin-access check to the M1 to M7 stack, where release 1.1's abstract passes
+(`runs/release-1.1.rst`). Nothing that the layout or the views are built from
+has changed, so the release's figures stand for main.
 Release 1.0 is built from commit 994fcb4 (`runs/release-1.0.rst`).
 
 Release 1.1 holds the flow work of `runs/tree-and-scan.rst` (write selects
